@@ -3,9 +3,11 @@ design = "designs/acl_top.json"
 patience = 4
 
 # -D part_work=FOLDER takes the partition's GDS from a partition built
-# elsewhere (make PART_WORK=FOLDER)
+# elsewhere (make PART_WORK=FOLDER), and -D views=FOLDER other partition views
+# (CI's early run reads the views that the top's synthesis was built on)
 [vars]
 part_work = "build/acl_part"
+views = "build/acl_top/views_final"
 
 [files]
 synth = "build/acl_top/results/1_synth.v"
@@ -28,14 +30,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The hardened partition, with the views that the top was built from. The
-# top's layout reads the abstract whose M5 and M6 obstructions stand as
-# routing blockages of the top instead (flow/acl_top/part_obstructions.py).
+# The hardened partition, with views of its routed database (the top was
+# built on views of its clock-tree database). The top's layout reads the
+# abstract whose M5 and M6 obstructions stand as routing blockages of the top
+# instead (flow/acl_top/part_obstructions.py).
 [[macro]]
 name = "acl_part"
-lef = "build/acl_top/views/acl_part_top.lef"
+lef = "$views/acl_part_top.lef"
 gds = "$part_work/results/6_final.gds"
-lib = { slow = "build/acl_top/views/acl_part_slow.lib", typical = "build/acl_top/views/acl_part_typical.lib", fast = "build/acl_top/views/acl_part_fast.lib" }
+lib = { slow = "$views/acl_part_slow.lib", typical = "$views/acl_part_typical.lib", fast = "$views/acl_part_fast.lib" }
 
 # Scan chains are stitched after global placement, and the clock gates get
 # their test enable then. Shift mode is flushed by scripts/scan_shift.py.

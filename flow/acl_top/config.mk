@@ -101,8 +101,12 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # routing stage
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_pre.tcl
-export ACL_CLOCK_LAYERS     = M6-M7
+# Repair at global route is left out: on the first pass its repair_design
+# over 27,000 nets had not finished after 40 minutes. The tree's repair is
+# the last, and an ECO on the routed database takes up what routing leaves.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_pre.tcl
+export ACL_CLOCK_LAYERS        = M6-M7
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

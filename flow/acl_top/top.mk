@@ -12,14 +12,17 @@
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
 #
+#   make top-signoff-views  views of the routed partition, for sign-off
+#
 # Included by the project Makefile after STAGE, DONT_USE, TOOLS and PYTHON.
-# The top reads views written from the partition's final database, one
-# corner a session; PART_VIEW_DB selects another partition database (such as
-# 4_cts.odb, to start the top before the partition is routed).
+# The top is built on views of the partition after its clock tree, so that it
+# can start while the partition routes, and is signed off on views of the
+# routed partition. Both are written one corner a session. PART_VIEW_DB
+# selects another partition database for the build views.
 
-.PHONY: top-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
+.PHONY: top-views top-signoff-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
 
-TOP_NUM_CORES ?= 4
+TOP_NUM_CORES ?= 7
 
 TOP_CONFIG := flow/acl_top/config.mk
 TOP_WORK   := build/acl_top
@@ -34,7 +37,9 @@ TOP_SDC    += $(wildcard $(dir $(firstword $(TOP_SDC)))acl_top_crossings.sdc \
 
 # Partition views
 PART_VIEWS   ?= $(TOP_WORK)/views
-PART_VIEW_DB ?= build/acl_part/results/6_final.odb
+PART_VIEW_DB ?= build/acl_part/results/4_cts.odb
+SIGNOFF_VIEWS    := $(TOP_WORK)/views_final
+SIGNOFF_VIEW_DB  := build/acl_part/results/6_final.odb
 TOP_PART_SDC := $(shell $(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=flow/acl_part/config.mk NAME=SDC_FILE)
 
 TOP_ORFS := env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -50,39 +55,52 @@ TOP_ORFS := env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
   DONT_USE_CELLS='$(DONT_USE)'
 
 # The partition's own configuration reads its database, one corner a session
-TOP_VIEW_ORFS := env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+VIEW_DB  ?= $(PART_VIEW_DB)
+VIEW_DIR ?= $(TOP_WORK)/views
+TOP_VIEW_ORFS = env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/acl_part/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_WORK)/view_run \
-  RESULTS_DIR=$(CURDIR)/$(TOP_WORK)/view_run \
-  LOG_DIR=$(CURDIR)/$(TOP_WORK)/logs \
-  REPORTS_DIR=$(CURDIR)/$(TOP_WORK)/view_run \
-  OBJECTS_DIR=$(CURDIR)/$(TOP_WORK)/view_run \
+  WORK_HOME=$(CURDIR)/$(VIEW_DIR)/run \
+  RESULTS_DIR=$(CURDIR)/$(VIEW_DIR)/run \
+  LOG_DIR=$(CURDIR)/$(VIEW_DIR)/logs \
+  REPORTS_DIR=$(CURDIR)/$(VIEW_DIR)/run \
+  OBJECTS_DIR=$(CURDIR)/$(VIEW_DIR)/run \
   NUM_CORES=$(TOP_NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)' \
-  PART_VIEW_DB=$(abspath $(PART_VIEW_DB)) \
-  PART_VIEW_DIR=$(CURDIR)/$(TOP_WORK)/views \
+  PART_VIEW_DB=$(abspath $(VIEW_DB)) \
+  PART_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
   RUN_SCRIPT=$(CURDIR)/flow/acl_top/part_views.tcl
 
-top-views: $(if $(filter build/acl_part/results/6_final.odb,$(PART_VIEW_DB)),part-final)
+VIEW_INPUTS = $(TOP_PART_SDC) flow/acl_top/part_views.tcl flow/acl_top/part_band.py \
+  flow/acl_top/part_obstructions.py
+view_outputs = $(addprefix $(1)/acl_part,.lef _slow.lib _fast.lib _typical.lib _top.lef _blockages.tcl)
+# The partition stage that writes a database
+view_stage = $(if $(findstring 6_final,$(1)),part-final,$(if $(findstring 4_cts,$(1)),part-cts,$(if $(findstring 5_,$(1)),part-route,part-dpl)))
+
+top-views: $(call view_stage,$(PART_VIEW_DB))
 	$(STAGE) top-views --stamp $(TOP_STAMPS)/views \
-	  --outputs $(TOP_WORK)/views/acl_part.lef $(TOP_WORK)/views/acl_part_slow.lib \
-	    $(TOP_WORK)/views/acl_part_fast.lib $(TOP_WORK)/views/acl_part_typical.lib \
-	    $(TOP_WORK)/views/acl_part_top.lef \
-	    $(TOP_WORK)/views/acl_part_blockages.tcl \
-	  --inputs $(PART_VIEW_DB) $(TOP_PART_SDC) flow/acl_top/part_views.tcl flow/acl_top/part_band.py \
-	    flow/acl_top/part_obstructions.py \
+	  --outputs $(call view_outputs,$(TOP_WORK)/views) \
+	  --inputs $(PART_VIEW_DB) $(VIEW_INPUTS) \
 	  --text "$(TOOLS)" \
-	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views-write
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views-write \
+	    VIEW_DB=$(PART_VIEW_DB) VIEW_DIR=$(TOP_WORK)/views
+
+top-signoff-views: part-final
+	$(STAGE) top-signoff-views --stamp $(TOP_STAMPS)/signoff_views \
+	  --outputs $(call view_outputs,$(SIGNOFF_VIEWS)) \
+	  --inputs $(SIGNOFF_VIEW_DB) $(VIEW_INPUTS) \
+	  --text "$(TOOLS)" \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views-write \
+	    VIEW_DB=$(SIGNOFF_VIEW_DB) VIEW_DIR=$(SIGNOFF_VIEWS)
 
 .PHONY: top-views-write
 top-views-write:
 	$(TOP_VIEW_ORFS) run CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(TOP_VIEW_ORFS) run CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(TOP_VIEW_ORFS) run CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	$(PYTHON) flow/acl_top/part_band.py --lef $(TOP_WORK)/views/acl_part_occupied.lef \
-	  --out $(TOP_WORK)/views/acl_part.lef
-	$(PYTHON) flow/acl_top/part_obstructions.py --lef $(TOP_WORK)/views/acl_part.lef \
-	  --out-lef $(TOP_WORK)/views/acl_part_top.lef --out-tcl $(TOP_WORK)/views/acl_part_blockages.tcl
+	$(PYTHON) flow/acl_top/part_band.py --lef $(VIEW_DIR)/acl_part_occupied.lef \
+	  --out $(VIEW_DIR)/acl_part.lef
+	$(PYTHON) flow/acl_top/part_obstructions.py --lef $(VIEW_DIR)/acl_part.lef \
+	  --out-lef $(VIEW_DIR)/acl_part_top.lef --out-tcl $(VIEW_DIR)/acl_part_blockages.tcl
 
 # Top
 top-synth: $(if $(filter $(TOP_WORK)/views,$(PART_VIEWS)),top-views)

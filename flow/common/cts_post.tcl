@@ -12,6 +12,26 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 report_clock_skew
+
+# Port buffers
+# Setup repair takes a port buffer out where the port has slack to spare,
+# which leaves the port on a flop's own output and its slew unbudgeted.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+utl::info FLW 931 "$port_buffers port buffers kept through repair"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
