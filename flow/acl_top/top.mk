@@ -74,7 +74,7 @@ VIEW_INPUTS = $(TOP_PART_SDC) flow/acl_top/part_views.tcl flow/acl_top/part_band
   flow/acl_top/part_obstructions.py
 view_outputs = $(addprefix $(1)/acl_part,.lef _slow.lib _fast.lib _typical.lib _top.lef _blockages.tcl)
 # The partition stage that writes a database
-view_stage = $(if $(findstring 6_final,$(1)),part-final,$(if $(findstring 4_cts,$(1)),part-cts,$(if $(findstring 5_,$(1)),part-route,part-dpl)))
+view_stage = $(if $(filter 6_%,$(notdir $(1))),part-final,$(if $(filter 5_%,$(notdir $(1))),part-route,$(if $(filter 4_%,$(notdir $(1))),part-cts,part-dpl)))
 
 top-views: $(call view_stage,$(PART_VIEW_DB))
 	$(STAGE) top-views --stamp $(TOP_STAMPS)/views \

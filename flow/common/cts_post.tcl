@@ -13,24 +13,21 @@ repair_clock_nets
 estimate_parasitics -placement
 report_clock_skew
 
-# Port buffers
-# Setup repair takes a port buffer out where the port has slack to spare,
-# which leaves the port on a flop's own output and its slew unbudgeted.
-set port_buffers 0
+# Output port nets
+# Setup repair takes an output port's buffer out where the port has slack to
+# spare, which leaves the port on a flop's own output. The nets between those
+# buffers and the ports are kept as they are, and the buffers can still be
+# resized. Input buffers stay free, since hold repair buffers behind them.
+set port_nets 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+  if { $net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND CLOCK} } {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
+  $net setDoNotTouch 1
+  incr port_nets
 }
-utl::info FLW 931 "$port_buffers port buffers kept through repair"
+utl::info FLW 931 "$port_nets output port nets kept through repair"
 
 repair_timing_helper
 detailed_placement
