@@ -8,6 +8,7 @@
 #   make top-cts         clock tree, balancing and repair
 #   make top-grt         global route with repair
 #   make top-route       detailed route and fill cells
+#   make top-eco         timing ECO on the routed top, with the routed partition's views
 #   make top-final       final reports, netlist, DEF
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
@@ -20,7 +21,7 @@
 # routed partition. Both are written one corner a session. PART_VIEW_DB
 # selects another partition database for the build views.
 
-.PHONY: top-views top-signoff-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
+.PHONY: top-views top-signoff-views top-eco top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
 
 TOP_NUM_CORES ?= 7
 
@@ -178,8 +179,17 @@ top-route: top-grt
 	  --section $(TOP_CONFIG):routing \
 	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: top-route
-	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/route \
+# Timing ECO on the router's database with the routed partition's views
+top-eco: top-route top-signoff-views
+	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route $(TOP_STAMPS)/signoff_views \
+	  --outputs $(TOP_RES)/5_route.odb $(TOP_RES)/5_route.sdc \
+	  --inputs flow/acl_top/eco.tcl \
+	  --section $(TOP_CONFIG):routing \
+	  -- $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    PART_VIEWS=$(abspath $(SIGNOFF_VIEWS))
+
+top-final: top-eco
+	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco \
 	  --outputs $(TOP_RES)/6_final.odb $(TOP_RES)/6_final.v $(TOP_RES)/6_final.def $(TOP_RES)/6_final.sdc \
 	  --inputs flow/acl_top/layer_rc.tcl \
 	  --section $(TOP_CONFIG):final \
