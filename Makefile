@@ -170,7 +170,7 @@ clock-routes: part-final top-final
 signoff-part: part-gds
 	signoff run signoff/acl_part.toml -j $(NUM_CORES) --out build/signoff/acl_part
 
-signoff-top: top-gds top-signoff-views
+signoff-top: top-gds
 	signoff run signoff/acl_top.toml -j $(NUM_CORES) --out build/signoff/acl_top
 
 signoff: signoff-part signoff-top scan-shift fourstate check-final flat-timing clock-routes

@@ -55,8 +55,7 @@ partition_checks() {
 # partition routed, which CI does not do), early sign-off on the netlist
 top_checks() {
   make top-synth TOP_NUM_CORES=2 PART_VIEW_DB=build/acl_part/results/3_5_place_dp.odb &&
-    signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v \
-      -D views=build/acl_top/views --out build/signoff/ci_top_early
+    signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v --out build/signoff/ci_top_early
 }
 
 # Grade fragment: the committed one is what the script writes, and a bad Liberty fails

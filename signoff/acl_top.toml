@@ -3,11 +3,10 @@ design = "designs/acl_top.json"
 patience = 4
 
 # -D part_work=FOLDER takes the partition's GDS from a partition built
-# elsewhere (make PART_WORK=FOLDER), and -D views=FOLDER other partition views
-# (CI's early run reads the views that the top's synthesis was built on)
+# elsewhere (make PART_WORK=FOLDER), and -D views=FOLDER its views
 [vars]
 part_work = "build/acl_part"
-views = "build/acl_top/views_final"
+views = "build/acl_top/views"
 
 [files]
 synth = "build/acl_top/results/1_synth.v"
@@ -30,10 +29,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The hardened partition, with views of its routed database (the top was
-# built on views of its clock-tree database). The top's layout reads the
-# abstract whose M5 and M6 obstructions stand as routing blockages of the top
-# instead (flow/acl_top/part_obstructions.py).
+# The hardened partition, with the views that the top was built from. The
+# top's layout reads the abstract whose M5 and M6 obstructions stand as
+# routing blockages of the top instead (flow/acl_top/part_obstructions.py).
 [[macro]]
 name = "acl_part"
 lef = "$views/acl_part_top.lef"

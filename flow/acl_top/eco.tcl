@@ -1,9 +1,8 @@
 # Timing ECO on the routed top
 #
-# Runs on the router's database with the routed partition's views, since the
-# top was built on views of the partition's clock-tree database. Repair sees
-# extracted parasitics, and only the nets whose pins were changed or moved
-# are routed again.
+# The top skips repair at global route, so this is its repair after the tree.
+# It sees extracted parasitics, and only the nets whose pins were changed or
+# moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -47,9 +46,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Hold at the fast corner is the expected miss: the routed partition's clock
-# arrives earlier than its clock-tree view said, so its outputs reach the
-# top's registers sooner.
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent 60 -repair_tns 100 -verbose

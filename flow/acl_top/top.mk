@@ -8,20 +8,20 @@
 #   make top-cts         clock tree, balancing and repair
 #   make top-grt         global route with repair
 #   make top-route       detailed route and fill cells
-#   make top-eco         timing ECO on the routed top, with the routed partition's views
+#   make top-eco         timing ECO on the routed top, with extracted parasitics
 #   make top-final       final reports, netlist, DEF
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
 #
-#   make top-signoff-views  views of the routed partition, for sign-off
 #
 # Included by the project Makefile after STAGE, DONT_USE, TOOLS and PYTHON.
-# The top is built on views of the partition after its clock tree, so that it
-# can start while the partition routes, and is signed off on views of the
-# routed partition. Both are written one corner a session. PART_VIEW_DB
-# selects another partition database for the build views.
+# The top reads views written from the routed partition, one corner a
+# session. PART_VIEW_DB selects another partition database, such as 4_cts.odb
+# to start the top early, but the clock of the routed partition arrives 60 to
+# 80 ps before the one that its clock-tree database gives, and the top hangs
+# the partitions on its tree by that figure.
 
-.PHONY: top-views top-signoff-views top-eco top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
+.PHONY: top-views top-eco top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
 
 TOP_NUM_CORES ?= 7
 
@@ -38,9 +38,7 @@ TOP_SDC    += $(wildcard $(dir $(firstword $(TOP_SDC)))acl_top_crossings.sdc \
 
 # Partition views
 PART_VIEWS   ?= $(TOP_WORK)/views
-PART_VIEW_DB ?= build/acl_part/results/4_cts.odb
-SIGNOFF_VIEWS    := $(TOP_WORK)/views_final
-SIGNOFF_VIEW_DB  := build/acl_part/results/6_final.odb
+PART_VIEW_DB ?= build/acl_part/results/6_final.odb
 TOP_PART_SDC := $(shell $(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=flow/acl_part/config.mk NAME=SDC_FILE)
 
 TOP_ORFS := env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -84,14 +82,6 @@ top-views: $(call view_stage,$(PART_VIEW_DB))
 	  --text "$(TOOLS)" \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views-write \
 	    VIEW_DB=$(PART_VIEW_DB) VIEW_DIR=$(TOP_WORK)/views
-
-top-signoff-views: part-final
-	$(STAGE) top-signoff-views --stamp $(TOP_STAMPS)/signoff_views \
-	  --outputs $(call view_outputs,$(SIGNOFF_VIEWS)) \
-	  --inputs $(SIGNOFF_VIEW_DB) $(VIEW_INPUTS) \
-	  --text "$(TOOLS)" \
-	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views-write \
-	    VIEW_DB=$(SIGNOFF_VIEW_DB) VIEW_DIR=$(SIGNOFF_VIEWS)
 
 .PHONY: top-views-write
 top-views-write:
@@ -179,14 +169,13 @@ top-route: top-grt
 	  --section $(TOP_CONFIG):routing \
 	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the router's database with the routed partition's views
-top-eco: top-route top-signoff-views
-	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route $(TOP_STAMPS)/signoff_views \
+# Timing ECO on the router's database
+top-eco: top-route
+	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_RES)/5_route.sdc \
 	  --inputs flow/acl_top/eco.tcl \
 	  --section $(TOP_CONFIG):routing \
-	  -- $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    PART_VIEWS=$(abspath $(SIGNOFF_VIEWS))
+	  -- $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-final: top-eco
 	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco \
