@@ -28,7 +28,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if { [llength $iterms] != 1 || ![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]] } {
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set driver [[[lindex $iterms 0] getInst] getMaster]
+  if { ![string match BUF* [$driver getName]] } {
     continue
   }
   $net setDoNotTouch 1
