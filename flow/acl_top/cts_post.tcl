@@ -26,7 +26,7 @@ proc repair_timing_helper { args } {
     $net setDoNotTouch 0
     incr freed
   }
-  utl::info FLW 932 "$freed output port nets without a port buffer left to repair"
+  utl::info FLW 941 "$freed output port nets without a port buffer left to repair"
   orfs_repair_timing_helper -max_buffer_percent 60 {*}$args
 }
 
