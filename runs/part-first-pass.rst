@@ -167,3 +167,62 @@ The clock-routing report (scripts/clock_routes.py) fails: of the trunk wiring
 the longest along the north edge under the band. scan_shift.py passes on the
 final partition netlist inside the top's netlist after its tree: 80 partition
 chains of 296 and 297 flops and 8 top chains of 277 to 313.
+
+Third build (part-route-3)
+--------------------------
+
+The machine was replaced between passes, so the partition was built again from
+its committed files (commit ddea76d, 8 threads) with two changes. The M5 straps
+now stand every 3.78 um: at 5.4 um the drop had been 0.63% against the
+partition's 0.5% share, at 2.7 um it was 0.26% but V4 access at the bank pins
+ran short of room, and the rail drop goes with the square of the pitch. The
+tree step now keeps the output port nets from setup repair, which part-route-2
+had seemed to need for scan_out[1]. Detailed routing took 36 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - part-route-2
+     - part-route-3
+   * - slack
+     - setup +28.6 ps, hold +4.0 ps
+     - setup +23.3 ps, hold +3.0 ps
+   * - ir (0.5%)
+     - 0.26% VDD, 0.23% VSS
+     - 0.31% VDD, 0.38% VSS
+   * - routing (router markers after 64 iterations)
+     - 8, and 2 supply shorts
+     - 4, and 1 supply short
+   * - lvs
+     - 2 shorts
+     - 1 short (the same)
+   * - clocks (clock-pin slew at TT)
+     - pass, 42.9 ps
+     - 63.7 ps on 5 of 2,969 pins
+   * - electrical
+     - 2 pins at 101 ps, scan_out[1] unbuffered
+     - scan_out[7] at 133.6 ps, scan_out[6] at 100.8 ps, scan_out[1], [2] and [7] unbuffered
+   * - drc, equiv, rtl, gatesim, bench, coverage, mutants, power
+     - pass
+     - pass
+
+The remaining markers are all at bank 2's pins (x = 99.2 to 99.7 um, y = 121
+to 125.5 um), where bank 2 (MY) and bank 3 (R0) face each other's pin edges
+across a 10 um channel under the M6 band. Three write-data pins there are
+reached only through the macro's own M4::
+
+   Short  net:stage5_record[126]  inst:u_bucket/g_lane[2].u_bank/u_macro
+          bbox = (99.2530, 122.4480) - (99.6640, 122.4720) on Layer M4
+
+The channel, not the strap pitch, now limits pin access. Turning bank 2 so that
+its pins face the logic band, or widening that channel, is a floorplan change
+and waits for its review.
+
+The scan outputs were found never to have had port buffers. The chains are
+joined to their ports after the flow buffers the ports, so each scan_out sits on
+its last flop's net, and keeping every output port net stopped repair from
+buffering three of them (scan_out[7] at 133.6 ps). The top's tree step keeps
+only nets that a buffer alone drives, and the partition's will follow at its
+next build. The clock-pin slew at TT is new in this build and its cause has not
+been traced yet.

@@ -82,6 +82,8 @@ export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 0
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # cts stage
