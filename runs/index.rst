@@ -99,3 +99,23 @@ core's. "Not run" means the run stopped before that stage.
      - not run
      - 197,263 (die)
      - Top, first pass to GDS
+   * - part-route-3
+     - acl_part
+     - GDS, whole sign-off run
+     - +23.3 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 4 router markers, 1 supply short
+     - 20,430
+     - Partition, first pass to GDS
+   * - top-grt-3
+     - acl_top, views from the routed partition
+     - global route (failed, GRT-0116)
+     - -25.7 (after the tree)
+     - -38.7
+     - -3.6 (after the tree)
+     - 3,195
+     - not run
+     - 197,263 (die)
+     - Top, first pass to GDS

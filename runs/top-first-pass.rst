@@ -126,3 +126,40 @@ Its repair (repair_design over 27,000 nets) was still running after 40 minutes
 when the run was stopped, so the top has no detailed route, GDS or sign-off run
 yet. The floorplan check passes on the database after the tree (channels 11.66
 to 11.88 um, SLVT 6.6% of 26,061 cells).
+
+Views of the routed partition
+-----------------------------
+
+The machine was replaced before the next run, and the top was rebuilt from its
+committed files. A first rebuild on views of the partition's clock-tree database
+(as above) was stopped in detailed routing once the routed partition's views
+existed: they put its clock tree path at 200 to 360 ps at SS, against 283 to
+426 ps in the clock-tree database's views (45 to 65 ps earlier at FF as well).
+The top hangs each partition on its tree by that figure, so it would have
+clocked them 60 to 80 ps late. The top is now built only on views of the routed
+partition, and skips repair at global route (its repair_design ran past 40
+minutes on the first pass). A scripted ECO on the routed database
+(``flow/acl_top/eco.tcl``, ``make top-eco``) repairs setup and hold with
+extracted parasitics and routes again only the nets whose pins changed or moved.
+
+On those views, placement improved to +53.8 ps (-46.3 before), and the tree to
+-25.7 ps setup and -3.6 ps hold. Global routing then failed after 44 minutes
+(top-grt-3)::
+
+   M6              918066        151159           16.46%             4 /  1 / 3066
+   Total          7526484       1416148           18.82%            10 /  4 / 3195
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing cell lay over partition column 0, between x = 120 and 160 um,
+where the router had sent strip wires across the partitions for want of room in
+the strips. The pass-through inputs' port buffers were the cause. The placer
+had put them just beyond the east end of the stage-1 region (x = 158 to 161 um),
+so each bit ran from its pin along the strip to its buffer and back to its
+register::
+
+   pt_in pin (x = 0) -> wire12451 (10, 75) -> wire12450 (109, 11)
+                     -> input309 (161, 11) -> west_stage[306] (149, 4)
+
+The ports are now buffered in a placement hook (``flow/acl_top/port_buffers.tcl``)
+that holds the 640 pass-through input buffers in the west port region, beside
+their pins.

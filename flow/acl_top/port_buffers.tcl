@@ -1,17 +1,19 @@
-# Port buffers, with the pass-through inputs' buffers held at their pins
+# Port buffers, with the pass-through inputs' buffers beside their registers
 #
 # Left free, the placer put each pass-through input's buffer just beyond the
 # east end of the stage-1 region, so every bit ran along its strip three
-# times (pin, buffer, register) and global routing overflowed there. Those
-# buffers now join the west port region, beside their pins.
+# times (pin, buffer, register) and global routing overflowed there. Held at
+# their pins instead, they left the hop to the registers to repair, and hold
+# repair and the scan stitch crowded the strips further. The buffers now join
+# the stage-1 region.
 # The flow sets its dont-use list only after this hook, and buffer_ports
 # would otherwise take a hold buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports {*}[env_var_or_empty BUFFER_PORTS_ARGS]
 
-set group [[ord::get_db_block] findGroup west_ports]
+set group [[ord::get_db_block] findGroup pass_stage1]
 if { $group eq "NULL" } {
-  utl::error FLW 9151 "No west_ports group for the pass-through input buffers"
+  utl::error FLW 9151 "No pass_stage1 group for the pass-through input buffers"
 }
 set count 0
 foreach port [get_ports {pt_in[*]}] {
@@ -27,4 +29,4 @@ foreach port [get_ports {pt_in[*]}] {
 if { $count != [llength [get_ports {pt_in[*]}]] } {
   utl::error FLW 9152 "$count buffers for [llength [get_ports {pt_in[*]}]] pass-through inputs"
 }
-utl::info FLW 9153 "$count pass-through input buffers held in the west port region"
+utl::info FLW 9153 "$count pass-through input buffers held in the stage-1 region"
