@@ -119,3 +119,13 @@ core's. "Not run" means the run stopped before that stage.
      - not run
      - 197,263 (die)
      - Top, first pass to GDS
+   * - top-grt-4
+     - acl_top, views from the routed partition
+     - global route
+     - -14.8 (after the tree)
+     - -43.7
+     - -3.2 (after the tree)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Top, first pass to GDS

@@ -161,5 +161,40 @@ register::
                      -> input309 (161, 11) -> west_stage[306] (149, 4)
 
 The ports are now buffered in a placement hook (``flow/acl_top/port_buffers.tcl``)
-that holds the 640 pass-through input buffers in the west port region, beside
-their pins.
+that holds the 640 pass-through input buffers with their registers. A first try
+held them at their pins, in the west port region, instead. That left the whole
+hop to the stage-1 registers to repair and moved the registers to the west end
+of their region; the pass-through scan chains then needed 6,566 hold buffers
+after the tree (against 1,651), setup after the tree fell to -239.7 ps on scan
+paths, and global routing overflowed in the strips again (5,446 cells at its
+fifth extra iteration), so it was stopped. With the buffers in the stage-1
+region beside their registers (top-grt-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS (ps)
+     - top-grt-3
+     - top-grt-4
+   * - Setup WNS after placement
+     - +53.8
+     - +18.5
+   * - Setup / hold WNS after the tree
+     - -25.7 / -3.6
+     - -14.8 / -3.2
+   * - Hold buffers after the tree
+     - 1,651
+     - 6,060
+   * - Global route
+     - 3,195 overflow after 44 minutes (GRT-0116)
+     - no overflow after 5.7 minutes
+
+Most of the hold buffers still go to the pass-through registers' scan inputs
+(338 of the worst endpoints, up to -136 ps before repair), which points at skew
+between the stage registers that the chain links. That is open.
+
+A scripted ECO after routing was also tried, on the routed partition's
+database: hold repair with extracted parasitics, then an incremental global
+route and a detailed route of the changed nets. Its detailed route started over
+on every net (437,000 violations in the first iteration) and then crashed, so
+the top goes from detailed routing to its final stage without it.

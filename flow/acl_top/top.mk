@@ -8,7 +8,6 @@
 #   make top-cts         clock tree, balancing and repair
 #   make top-grt         global route with repair
 #   make top-route       detailed route and fill cells
-#   make top-eco         timing ECO on the routed top, with extracted parasitics
 #   make top-final       final reports, netlist, DEF
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
@@ -21,7 +20,7 @@
 # 80 ps before the one that its clock-tree database gives, and the top hangs
 # the partitions on its tree by that figure.
 
-.PHONY: top-views top-eco top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
+.PHONY: top-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-final top-gds top-congestion top-image
 
 TOP_NUM_CORES ?= 7
 
@@ -169,16 +168,8 @@ top-route: top-grt
 	  --section $(TOP_CONFIG):routing \
 	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the router's database
-top-eco: top-route
-	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
-	  --outputs $(TOP_RES)/5_route.odb $(TOP_RES)/5_route.sdc \
-	  --inputs flow/acl_top/eco.tcl \
-	  --section $(TOP_CONFIG):routing \
-	  -- $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-top-final: top-eco
-	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco \
+top-final: top-route
+	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/6_final.odb $(TOP_RES)/6_final.v $(TOP_RES)/6_final.def $(TOP_RES)/6_final.sdc \
 	  --inputs flow/acl_top/layer_rc.tcl \
 	  --section $(TOP_CONFIG):final \

@@ -13,7 +13,7 @@ ageing derate on every cell delay.
 
 ![Routed partition](runs/images/acl_part_routed.png)
 
-The routed partition (run part-route-2, the flow's own picture): seven SRAM macros
+The routed partition (run part-route-3, the flow's own picture): seven SRAM macros
 in one row along the north edge with the M6 band over their top 20 um, the
 logic band and the pins along the south edge, and M5/M6 straps over all.
 
@@ -33,21 +33,21 @@ views as well, so all timing figures are estimates.
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.000 (`FIGURE lookups_per_cycle`) | bench, `+test=workload` |
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
-| Partition setup, SS | met with the grade's derates | +28.6 ps (sign-off, all modes) | part-route-2 |
-| Partition hold, FF and SS | met | +4.0 ps (sign-off, all modes) | part-route-2 |
+| Partition setup, SS | met with the grade's derates | +23.3 ps (sign-off, all modes) | part-route-3 |
+| Partition hold, FF and SS | met | +3.0 ps (sign-off, all modes) | part-route-3 |
 | Top setup / hold after the tree | met | -14.5 ps / -3.0 ps (flow, placement parasitics) | top-cts-2 |
-| Max transition, data / clock | 100 ps / 60 ps | partition: 101 ps on 2 pins / 42.9 ps at TT | part-route-2 |
-| Partition IR drop | 0.5% share of 2% | 0.26% VDD, 0.23% VSS at 53.2 mW | part-route-2 |
-| Partition DRC / LVS | clean | KLayout deck clean; 8 router markers, 2 supply shorts (LVS) | part-route-2 |
-| Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-2 |
-| Partition cells | about 21,500 planned | 17,470 routed (12,123 at synthesis) | part-route-2 |
+| Max transition, data / clock | 100 ps / 60 ps | partition: 133.6 ps on scan_out[7] / 63.7 ps at TT on 5 pins | part-route-3 |
+| Partition IR drop | 0.5% share of 2% | 0.31% VDD, 0.38% VSS at 53.1 mW | part-route-3 |
+| Partition DRC / LVS | clean | KLayout deck clean; 4 router markers, 1 supply short (LVS) | part-route-3 |
+| Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-3 |
+| Partition cells | about 21,500 planned | 17,519 routed (12,123 at synthesis) | part-route-3 |
 | Top cells | about 9,500 planned | 6,538 at synthesis, 26,061 with taps after the tree | top-cts-2 |
 | SLVT share | at most 32% of cells | 14.6% (partition), 6.6% (top) | part-route-2, top-cts-2 |
 | Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-cts-2 |
 | Top global route | no overflow | 0 | top-cts-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-2, CI |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-3, CI |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
