@@ -710,6 +710,7 @@ Column c starts at x = 12 + 155c.
 The figures are nominal before they are snapped to the placement grid.
 Each pass-through stage stands a sixth of the die in from its edge, because the pins spread over the whole height of both edges: with the stages at the pins, the 636 um between them missed setup by 147 ps at global route.
 The pair merges of columns 0 and 1 stand half-way along the channel, so that column 0's pair result does not cross 489 um to the result register in one cycle.
+The port buffers of the pass-through inputs stand in the stage-1 region beside their registers. Placed beyond the region's end, they sent each bit along its strip three times, and global routing overflowed into the partitions.
 Request pins sit on the west edge beside the centre channel and result pins on the east edge beside it.
 Pass-through pins are spread along the rest of the west and east edges, the north half of the bus toward the north strip.
 Config, clock, reset and scan pins lie on the north edge.

@@ -226,3 +226,12 @@ buffering three of them (scan_out[7] at 133.6 ps). The top's tree step keeps
 only nets that a buffer alone drives, and the partition's will follow at its
 next build. The clock-pin slew at TT is new in this build and its cause has not
 been traced yet.
+
+The own checks on this build: the flat timing of the partition alone from its
+sign-off netlist and parasitics passes (setup +23.2 ps at SS, hold +3.0 ps at
+FF, register clock latency 370 to 448 ps at SS, clock slew at most 83.9 ps at
+SS). The clock-routing report fails with 113 trunk wires (195.8 um) and 91 vias
+off M5-M6, the longest an 18.6 um run on M4 along the north edge under the M6
+band. scan_shift.py passes on this netlist inside the top's netlist after its
+tree (top-grt-4): 80 partition chains of 296 and 297 flops and 8 top chains of
+277 to 313 flops.

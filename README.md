@@ -19,15 +19,18 @@ logic band and the pins along the south edge, and M5/M6 straps over all.
 
 ## Status
 
-The partition has been taken to GDS twice and judged by a whole sign-off run; the
-top has been taken through its clock tree and global routing, not yet to GDS. Nothing
-is signed off. The figures below come from the runs in runs/index.rst: the
-partition's second pass was built on commit 2d0ed0a and the top's clock tree on
-commit bff0452 (neither level's files have changed since), and the bench, mutant and
-coverage figures are those of the CI run on this landing. The run records in runs/
-have the report lines. Figures that time SRAM paths rest on the SRAMs'
-typical-only views (with the 10% derate), and the top's rest on the partition's
-views as well, so all timing figures are estimates.
+The partition has been taken to GDS three times and judged by a whole sign-off
+run each time. The top has been taken through its clock tree and global routing
+on views of the routed partition, and not yet to GDS. Nothing is signed off. The
+figures below come from the runs in runs/index.rst. The partition's third build
+(part-route-3) was built on commit ddea76d, and its flow files are unchanged
+since, except the tree step's rule for output port nets, which its next build
+will take up (runs/part-first-pass.rst). The top's global route (top-grt-4) was
+built on commit 742e4c6. The bench, mutant and coverage figures are those of the
+CI run on this landing, and the run records in runs/ have the report lines.
+Figures that time SRAM paths rest on the SRAMs' typical-only views (with the
+10% derate), and the top's rest on the partition's views as well, so all timing
+figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,25 +38,26 @@ views as well, so all timing figures are estimates.
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
 | Partition setup, SS | met with the grade's derates | +23.3 ps (sign-off, all modes) | part-route-3 |
 | Partition hold, FF and SS | met | +3.0 ps (sign-off, all modes) | part-route-3 |
-| Top setup / hold after the tree | met | -14.5 ps / -3.0 ps (flow, placement parasitics) | top-cts-2 |
+| Top setup / hold after the tree | met | -14.8 ps / -3.2 ps (flow, placement parasitics) | top-grt-4 |
 | Max transition, data / clock | 100 ps / 60 ps | partition: 133.6 ps on scan_out[7] / 63.7 ps at TT on 5 pins | part-route-3 |
 | Partition IR drop | 0.5% share of 2% | 0.31% VDD, 0.38% VSS at 53.1 mW | part-route-3 |
 | Partition DRC / LVS | clean | KLayout deck clean; 4 router markers, 1 supply short (LVS) | part-route-3 |
 | Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-3 |
 | Partition cells | about 21,500 planned | 17,519 routed (12,123 at synthesis) | part-route-3 |
-| Top cells | about 9,500 planned | 6,538 at synthesis, 26,061 with taps after the tree | top-cts-2 |
-| SLVT share | at most 32% of cells | 14.6% (partition), 6.6% (top) | part-route-2, top-cts-2 |
-| Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py |
-| Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-cts-2 |
-| Top global route | no overflow | 0 | top-cts-2 |
+| Top cells | about 9,500 planned | 6,538 at synthesis, 31,946 with 5,792 taps after the tree | top-grt-4 |
+| SLVT share | at most 32% of cells | 14.6% (partition, part-route-2), 5.9% (top) | top-grt-4 |
+| Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py on part-route-3 and top-grt-4 |
+| Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-grt-4 |
+| Top global route | no overflow | 0 | top-grt-4 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-3, CI |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
 which gives 10,240 rules in 56 SRAM macros. The block is about 14,000 placed cells
-per partition before the clock tree and repair (17,500 routed) and about 26,000 at
-the top with its taps, against the plan's 182,000 for the whole.
+per partition before the clock tree and repair (17,500 routed) and about 32,000 at
+the top with its taps after its tree, about 172,000 in all against the plan's
+182,000.
 
 ## RTL freeze
 
@@ -124,27 +128,40 @@ units. Logs go to build/ci/.
 
 Every open sign-off item stands in signoff/pending with its figure. In short:
 
-- The top is not routed yet. Its first pass reached global routing with no
-  overflow after the partitions' obstructions were turned into routing blockages,
-  and its clock tree now hangs the partitions on the register tree by their
-  insertion delay (runs/top-first-pass.rst). Its GDS and whole sign-off run come
-  next, and with them the flat timing and the top's clock-routing report.
-- The partition's second pass left 8 router markers at the bank pins under the M6
-  band, two of them shorts to the supply that LVS reports; the first pass had one
-  spacing marker and a clean LVS but 0.63% of IR drop. The denser M5 grid that
-  fixed the drop crowds the pin access there (runs/part-first-pass.rst).
-- One scan output leaves its last flop without a port buffer (timing repair
-  removed it), and two data pins are 1 ps over the 100 ps slew limit.
-- The clock-routing report of the partition finds 72 trunk wires (145 um) and 41
-  vias off M5-M6, the longest on M4 along the north edge under the M6 band.
+- The top is not routed yet. On views of the routed partition its global route
+  first failed (3,195 overflow) because the pass-through input buffers sat
+  beyond the stage-1 region; with them in the region it ends with no overflow
+  (runs/top-first-pass.rst). Its detailed route, GDS and whole sign-off run come
+  next, and with them the flat timing of the hierarchy and the top's
+  clock-routing report.
+- After the top's tree, hold repair puts about 6,000 buffers on the
+  pass-through registers' scan inputs (up to -136 ps before repair), which
+  points at skew between the stage registers that a chain links. Setup after
+  the tree is -14.8 ps, and the top has no repair after global routing: the
+  flow's repair there ran past 40 minutes, and a scripted ECO on a routed
+  database, tried on the partition, restarted every net in the detailed router
+  and crashed.
+- The partition's third build leaves 4 router markers and one supply short
+  (LVS) at bank 2's pins under the M6 band, where bank 2 and bank 3 face each
+  other's pin edges across a 10 um channel. Turning bank 2 or widening that
+  channel is a floorplan change.
+- Its scan outputs never had port buffers (the chains are joined to the ports
+  after the flow buffers them), and that build kept every output port net from
+  repair, so scan_out[7] reaches 133.6 ps. The top now keeps only the ports
+  that a buffer drives, and the partition's tree step will follow at its next
+  build. Five partition clock pins are at up to 63.7 ps at TT against 60, and
+  the cause is not traced.
+- The clock-routing report of the partition finds 113 trunk wires (196 um) and
+  91 vias off M5-M6, the longest an 18.6 um run on M4 along the north edge
+  under the M6 band.
 - On the first pass the gate-level run of the synthesized netlist from all-ones
-  flip-flops could not settle one table write in the config-reset run; the second
-  pass, with the bench's later runs, passed it, and the cause is not understood.
-- The floorplan changes of this pass (both pass-through stages a sixth of the die
-  in from their edges, the pair merges of columns 0 and 1 half-way along the
-  channel, the partitions' M5 and M6 obstructions as routing blockages of the top)
-  are recorded in the specification and runs/, but have not had the independent
-  review that the plan had.
-- The top has about 13,300 placement repeaters, most of them on the pass-through
-  bus, which its synthesized netlist (6,538 cells, judged by the size check) does
-  not count.
+  flip-flops could not settle one table write in the config-reset run; the later
+  builds passed it, and the cause is not understood.
+- The floorplan changes of the first pass (both pass-through stages a sixth of
+  the die in from their edges, the pair merges of columns 0 and 1 half-way along
+  the channel, the partitions' M5 and M6 obstructions as routing blockages of
+  the top) and the pass-through input buffers in the stage-1 region are recorded
+  in the specification and runs/, but have not had the independent review that
+  the plan had.
+- The shared tree step reports on FLW 931, a number that the balancing script
+  also uses for an error.
