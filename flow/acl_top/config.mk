@@ -104,8 +104,8 @@ export SETUP_SLACK_MARGIN     = 0
 
 # routing stage
 # Repair at global route is left out: on the first pass its repair_design
-# over 27,000 nets had not finished after 40 minutes. The tree's repair is
-# the last, and an ECO on the routed database takes up what routing leaves.
+# over 27,000 nets had not finished after 40 minutes, so the tree's repair is
+# the last.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_pre.tcl
 export ACL_CLOCK_LAYERS        = M6-M7
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -147,9 +147,8 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
   channel is a floorplan change.
 - Its scan outputs never had port buffers (the chains are joined to the ports
   after the flow buffers them), and that build kept every output port net from
-  repair, so scan_out[7] reaches 133.6 ps. The top now keeps only the ports
-  that a buffer drives, and the partition's tree step will follow at its next
-  build. Five partition clock pins are at up to 63.7 ps at TT against 60, and
+  repair, so scan_out[7] reaches 133.6 ps. The tree step now keeps only the
+  ports that a buffer drives, which the next build of each level takes up. Five partition clock pins are at up to 63.7 ps at TT against 60, and
   the cause is not traced.
 - The clock-routing report of the partition finds 113 trunk wires (196 um) and
   91 vias off M5-M6, the longest an 18.6 um run on M4 along the north edge
@@ -163,5 +162,3 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
   the top) and the pass-through input buffers in the stage-1 region are recorded
   in the specification and runs/, but have not had the independent review that
   the plan had.
-- The shared tree step reports on FLW 931, a number that the balancing script
-  also uses for an error.
