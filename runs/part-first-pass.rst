@@ -222,9 +222,8 @@ and waits for its review.
 The scan outputs were found never to have had port buffers. The chains are
 joined to their ports after the flow buffers the ports, so each scan_out sits on
 its last flop's net, and keeping every output port net stopped repair from
-buffering three of them (scan_out[7] at 133.6 ps). The top's tree step keeps
-only nets that a buffer alone drives, and the partition's will follow at its
-next build. The clock-pin slew at TT is new in this build and its cause has not
+buffering three of them (scan_out[7] at 133.6 ps). The tree step now keeps
+only nets that a buffer alone drives, which the next build takes up. The clock-pin slew at TT is new in this build and its cause has not
 been traced yet.
 
 The own checks on this build: the flat timing of the partition alone from its

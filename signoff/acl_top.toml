@@ -45,3 +45,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and clock-gate test enables are added in the layout flow"
+
+# STATUS is the only readable register, and its bits 2 to 7 and 16 to 31
+# are unused
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[2]", "cfg_rdata[3]", "cfg_rdata[4]", "cfg_rdata[5]", "cfg_rdata[6]", "cfg_rdata[7]",
+         "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]",
+         "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+         "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "unused STATUS bits read as zero"
+
+# Crossings between clk and cfg_clk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "parity_status", "u_cmd_sync.ack", "u_cmd_sync.ack_seq", "u_cmd_sync.cmd_req"]
+reason = "levels that hold through the command handshake, each through acl_sync's two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.reset_stage1", "u_core_reset_sync.reset_stage2"]
+reason = "core reset, asserted at once and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.reset_stage1", "u_cfg_reset_sync.reset_stage2"]
+reason = "config reset, asserted at once and released on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.hold_target", "u_cmd_sync.hold_payload", "u_cmd_sync.hold_partition",
+        "u_cmd_sync.hold_index", "u_cmd_sync.hold_seq"]
+reason = "held from cmd_req rising until busy clears; the core captures them only once the synchronized request is seen"
