@@ -129,3 +129,13 @@ core's. "Not run" means the run stopped before that stage.
      - not run
      - 197,263 (die)
      - Top, first pass to GDS
+   * - top-route-1
+     - acl_top, views from the routed partition
+     - GDS, whole sign-off run
+     - -54.1 (sign-off, SS); -144.3 flat
+     - -2,726
+     - -21.6 (sign-off, FF); -29.7 flat
+     - 0
+     - 4 (M4 spacing, KLayout deck)
+     - 197,263 (die)
+     - Top, first pass to GDS

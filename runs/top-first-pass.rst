@@ -198,3 +198,77 @@ database: hold repair with extracted parasitics, then an incremental global
 route and a detailed route of the changed nets. Its detailed route started over
 on every net (437,000 violations in the first iteration) and then crashed, so
 the top goes from detailed routing to its final stage without it.
+
+First route and whole sign-off run (top-route-1)
+------------------------------------------------
+
+From that global route the top was routed, filled and streamed with the
+partition's GDS (commit 742e4c6, 7 threads). Detailed routing took 85 minutes
+and 16 iterations (8,472 violations after the first, 0 at the end), and the
+final stage and GDS 5 minutes. ``signoff run signoff/acl_top.toml -j 12
+--record`` then judged it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-1
+   * - slack
+     - setup -54.1 ps at SS (191 endpoints, worst pt_in[211] to its stage-1
+       register); hold -21.6 ps at FF (61 endpoints)
+   * - electrical
+     - 3,727 pins over the slew limit at SS, 2,282 of them scan-enable pins at
+       60 ns
+   * - clocks
+     - 22 clock pins at up to 100.0 ps at TT, on the cfg_clk tree
+   * - ir (1.5%)
+     - 3.14% VDD, 3.29% VSS, worst in the north and south strips near x = 95 um
+   * - drc (KLayout deck, 403 of 2,015 windows)
+     - 4 M4 spacing markers (M4.S.1) in the north and south strips
+   * - levels
+     - fail, since the partition's own run fails
+   * - structure, crossings
+     - fail (constant read-data bits and crossings not listed; both pass on the
+       same layout with the entries added since)
+   * - lvs, equiv, rtl, gatesim, bench, coverage, power, grid, placement
+     - pass
+   * - routing, mutants, goals
+     - pass
+
+The router's own check passes, so the 4 M4 markers are the deck's alone and
+have not been traced yet. The slew misses are mostly the scan enable: the top's
+scan_en port, and the partitions' scan_en and test_mode pins, had no loads when
+the ports were buffered, since the chains and clock-gate test enables are
+joined later, so 2,282 scan-enable pins hang on the port with no buffer tree
+(60 ns at SS). The drop is worst in the north and south strips, where the top's
+M5 straps stand 10.8 um apart.
+
+The flat timing of the hierarchy (scripts/flat_timing.py on both levels'
+sign-off netlists, with each partition copy's parasitics) fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Setup endpoints
+     - Hold WNS (ps)
+     - Hold endpoints
+   * - func, SS
+     - -144.3
+     - 822
+     - -24.8
+     - 3
+   * - func, FF
+     - +163.6
+     - 0
+     - -29.7
+     - 73
+
+It is 90 ps worse in setup than the sign-off run, which times each partition by
+its view. Flat, the partitions' registers are clocked 28 to 66 ps after the top's
+at FF (the widest pair of registers 125 ps apart), and paths from the top into
+the partitions miss setup by 37.6 ps and hold by 29.7 ps. The clock-routing
+report finds 175 trunk wires (591.6 um) and 108 vias of the top off M6-M7, out
+of 9,995 um of trunk, and the floorplan check passes on the final top (SLVT 7.1%
+of 26,154 cells, taps aside). scan_shift.py passes on both final netlists.

@@ -17,20 +17,26 @@ The routed partition (run part-route-3, the flow's own picture): seven SRAM macr
 in one row along the north edge with the M6 band over their top 20 um, the
 logic band and the pins along the south edge, and M5/M6 straps over all.
 
+![Routed top](runs/images/acl_top_routed.png)
+
+The routed top (run top-route-1): eight partition copies in two rows of four,
+the centre channel between the rows, the port strips along the edges, and the
+top's M7 to M9 grid over all.
+
 ## Status
 
-The partition has been taken to GDS three times and judged by a whole sign-off
-run each time. The top has been taken through its clock tree and global routing
-on views of the routed partition, and not yet to GDS. Nothing is signed off. The
-figures below come from the runs in runs/index.rst. The partition's third build
-(part-route-3) was built on commit ddea76d, and its flow files are unchanged
-since, except the tree step's rule for output port nets, which its next build
-will take up (runs/part-first-pass.rst). The top's global route (top-grt-4) was
-built on commit 742e4c6. The bench, mutant and coverage figures are those of the
-CI run on this landing, and the run records in runs/ have the report lines.
-Figures that time SRAM paths rest on the SRAMs' typical-only views (with the
-10% derate), and the top's rest on the partition's views as well, so all timing
-figures are estimates.
+The partition has been taken to GDS three times and the top once, each judged
+by a whole sign-off run. Nothing is signed off. The figures below come from the
+runs in runs/index.rst. The partition's third build (part-route-3) was built on
+commit ddea76d and the top (top-route-1) on commit 742e4c6. Since then the tree
+step's rule for output port nets moved into the script that both levels share,
+a routing comment changed and the top's sign-off configuration gained its
+crossing and constant-output entries, so the next build of each level starts
+again from its tree (runs/part-first-pass.rst, runs/top-first-pass.rst). The
+bench, mutant and coverage figures are those of the CI run on this landing, and
+the run records in runs/ have the report lines. Figures that time SRAM paths
+rest on the SRAMs' typical-only views (with the 10% derate), and the top's rest
+on the partition's views as well, so all timing figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,17 +44,20 @@ figures are estimates.
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
 | Partition setup, SS | met with the grade's derates | +23.3 ps (sign-off, all modes) | part-route-3 |
 | Partition hold, FF and SS | met | +3.0 ps (sign-off, all modes) | part-route-3 |
-| Top setup / hold after the tree | met | -14.8 ps / -3.2 ps (flow, placement parasitics) | top-grt-4 |
+| Top setup / hold, SS and FF | met | -54.1 ps / -21.6 ps (sign-off, partitions by their views); flat: -144.3 ps / -29.7 ps (flow parasitics) | top-route-1 |
+| Top IR drop | 1.5% share of 2% | 3.14% VDD, 3.29% VSS | top-route-1 |
 | Max transition, data / clock | 100 ps / 60 ps | partition: 133.6 ps on scan_out[7] / 63.7 ps at TT on 5 pins | part-route-3 |
 | Partition IR drop | 0.5% share of 2% | 0.31% VDD, 0.38% VSS at 53.1 mW | part-route-3 |
 | Partition DRC / LVS | clean | KLayout deck clean; 4 router markers, 1 supply short (LVS) | part-route-3 |
 | Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-3 |
 | Partition cells | about 21,500 planned | 17,519 routed (12,123 at synthesis) | part-route-3 |
 | Top cells | about 9,500 planned | 6,538 at synthesis, 31,946 with 5,792 taps after the tree | top-grt-4 |
-| SLVT share | at most 32% of cells | 14.6% (partition, part-route-2), 5.9% (top) | top-grt-4 |
+| SLVT share | at most 32% of cells | 14.5% (partition), 7.1% of 26,154 cells (top, taps aside) | part-route-3, top-route-1 (check_floorplan.py) |
 | Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py on part-route-3 and top-grt-4 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-grt-4 |
 | Top global route | no overflow | 0 | top-grt-4 |
+| Top detailed route | clean | 0 violations after 16 iterations (85 min) | top-route-1 |
+| Top DRC / LVS | clean | KLayout deck: 4 M4 spacing markers in 403 of 2,015 windows; LVS pass | top-route-1 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-3, CI |
 
@@ -128,19 +137,22 @@ units. Logs go to build/ci/.
 
 Every open sign-off item stands in signoff/pending with its figure. In short:
 
-- The top is not routed yet. On views of the routed partition its global route
-  first failed (3,195 overflow) because the pass-through input buffers sat
-  beyond the stage-1 region; with them in the region it ends with no overflow
-  (runs/top-first-pass.rst). Its detailed route, GDS and whole sign-off run come
-  next, and with them the flat timing of the hierarchy and the top's
-  clock-routing report.
+- The top's first route misses setup by 54.1 ps and hold by 21.6 ps at
+  sign-off, and 144.3 ps of setup in the flat timing, which sees the partitions'
+  registers clocked 28 to 66 ps after the top's at FF (scripts/flat_timing.py
+  on the sign-off netlists and parasitics). Its scan_en and the
+  partitions' scan_en and test_mode pins are driven by their ports without a
+  buffer tree (they had no loads when the ports were buffered), 2,282 pins at
+  60 ns, and its drop is 3.1 to 3.3% against its 1.5% share, worst in the
+  north and south strips. The KLayout deck found 4 M4 spacing markers in the
+  strips, and the clock-routing report 175 top trunk wires (592 um) off M6-M7.
+  runs/top-first-pass.rst has the details.
 - After the top's tree, hold repair puts about 6,000 buffers on the
   pass-through registers' scan inputs (up to -136 ps before repair), which
-  points at skew between the stage registers that a chain links. Setup after
-  the tree is -14.8 ps, and the top has no repair after global routing: the
-  flow's repair there ran past 40 minutes, and a scripted ECO on a routed
-  database, tried on the partition, restarted every net in the detailed router
-  and crashed.
+  points at skew between the stage registers that a chain links. The top has
+  no repair after its tree: the flow's repair at global route ran past 40
+  minutes, and a scripted ECO on a routed database, tried on the partition,
+  restarted every net in the detailed router and crashed.
 - The partition's third build leaves 4 router markers and one supply short
   (LVS) at bank 2's pins under the M6 band, where bank 2 and bank 3 face each
   other's pin edges across a 10 um channel. Turning bank 2 or widening that
