@@ -51,7 +51,7 @@ on the partition's views as well, so all timing figures are estimates.
 | Partition DRC / LVS | clean | KLayout deck clean; 4 router markers, 1 supply short (LVS) | part-route-3 |
 | Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-3 |
 | Partition cells | about 21,500 planned | 17,519 routed (12,123 at synthesis) | part-route-3 |
-| Top cells | about 9,500 planned | 6,538 at synthesis, 31,946 with 5,792 taps after the tree | top-grt-4 |
+| Top cells | about 9,500 planned | 6,532 at synthesis, 31,946 with 5,792 taps after the tree | top-route-1, top-grt-4 |
 | SLVT share | at most 32% of cells | 14.5% (partition), 7.1% of 26,154 cells (top, taps aside) | part-route-3, top-route-1 (check_floorplan.py) |
 | Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py on part-route-3 and top-grt-4 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-grt-4 |
