@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_loads_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set ::acl_balance_count 0
 set balance_tolerance 11.0
 
@@ -91,7 +92,7 @@ proc behind_gate { net } {
     }
     set net [[$inst findITerm A] getNet]
   }
-  utl::error FLW 933 "Clock path of [$net getName] is deeper than 64 cells"
+  utl::error FLW 941 "Clock path of [$net getName] is deeper than 64 cells"
 }
 
 # Mid-range SS latency in ps of each group, keyed by clock and delay point;
@@ -136,7 +137,9 @@ proc clock_range { means clock } {
 }
 
 # Balancing, clock by clock
-# The target stays the latest group of the first round, so no round can
+# A buffer in front of a gate or partition pin is a BUFx4 at the pin, and one
+# behind a leaf buffer, which drives the leaf's registers, a BUFx8 at their
+# centre. The target stays the latest group of the first round, so no round can
 # overshoot it by more than one buffer's delay less the tolerance. The
 # buffers are made by hand, because insert_buffer crashed on this
 # hierarchical netlist.
@@ -168,7 +171,8 @@ for { set round 1 } { $round <= 12 } { incr round } {
     lassign $point inst_name pin_name kind
     set pin [[$block findInst $inst_name] findITerm $pin_name]
     incr ::acl_balance_count
-    set buffer [odb::dbInst_create $block $balance_master clkbal_$::acl_balance_count]
+    set master [expr { $kind eq "input" ? $balance_master : $balance_loads_master }]
+    set buffer [odb::dbInst_create $block $master clkbal_$::acl_balance_count]
     set net [odb::dbNet_create $block clkbal_net_$::acl_balance_count]
     $net setSigType CLOCK
     if { $kind eq "input" } {
@@ -179,10 +183,19 @@ for { set round 1 } { $round <= 12 } { incr round } {
       [$buffer findITerm Y] connect $net
       $pin connect $net
     } else {
-      lassign [[$pin getInst] getLocation] x y
+      # A leaf buffer can stand 100 um from its registers, and a BUFx4 there
+      # gave 64 to 100 ps of clock slew, so the buffer goes to their centre.
+      set sinks [dict get $::acl_group_sinks $point]
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign [$sink getAvgXY] ok sink_x sink_y
+        set x [expr { $x + $sink_x / double([llength $sinks]) }]
+        set y [expr { $y + $sink_y / double([llength $sinks]) }]
+      }
       [$buffer findITerm A] connect [$pin getNet]
       [$buffer findITerm Y] connect $net
-      foreach sink [dict get $::acl_group_sinks $point] {
+      foreach sink $sinks {
         $sink disconnect
         $sink connect $net
       }
