@@ -1,7 +1,7 @@
 # Written by flow/acl_top/bump_sources.py; do not edit
 # Bumps on a 40 um grid for each rail, 16 um pads, fed onto the M9 straps
 [power]
-# VDD: 112 bumps, 672 feed points
+# VDD: 128 bumps, 736 feed points
 sources.VDD = [
   ["M9", 13.032, 14.000],
   ["M9", 13.032, 20.000],
@@ -675,9 +675,109 @@ sources.VDD = [
   ["M9", 621.032, 254.000],
   ["M9", 621.032, 260.000],
   ["M9", 621.032, 266.000],
+  ["M9", 13.032, 294.000],
+  ["M9", 13.032, 300.000],
+  ["M9", 21.032, 294.000],
+  ["M9", 21.032, 300.000],
+  ["M9", 53.032, 294.000],
+  ["M9", 53.032, 300.000],
+  ["M9", 61.032, 294.000],
+  ["M9", 61.032, 300.000],
+  ["M9", 93.032, 294.000],
+  ["M9", 93.032, 300.000],
+  ["M9", 101.032, 294.000],
+  ["M9", 101.032, 300.000],
+  ["M9", 133.032, 294.000],
+  ["M9", 133.032, 300.000],
+  ["M9", 141.032, 294.000],
+  ["M9", 141.032, 300.000],
+  ["M9", 173.032, 294.000],
+  ["M9", 173.032, 300.000],
+  ["M9", 181.032, 294.000],
+  ["M9", 181.032, 300.000],
+  ["M9", 213.032, 294.000],
+  ["M9", 213.032, 300.000],
+  ["M9", 221.032, 294.000],
+  ["M9", 221.032, 300.000],
+  ["M9", 253.032, 294.000],
+  ["M9", 253.032, 300.000],
+  ["M9", 261.032, 294.000],
+  ["M9", 261.032, 300.000],
+  ["M9", 293.032, 294.000],
+  ["M9", 293.032, 300.000],
+  ["M9", 301.032, 294.000],
+  ["M9", 301.032, 300.000],
+  ["M9", 333.032, 294.000],
+  ["M9", 333.032, 300.000],
+  ["M9", 341.032, 294.000],
+  ["M9", 341.032, 300.000],
+  ["M9", 373.032, 294.000],
+  ["M9", 373.032, 300.000],
+  ["M9", 381.032, 294.000],
+  ["M9", 381.032, 300.000],
+  ["M9", 413.032, 294.000],
+  ["M9", 413.032, 300.000],
+  ["M9", 421.032, 294.000],
+  ["M9", 421.032, 300.000],
+  ["M9", 453.032, 294.000],
+  ["M9", 453.032, 300.000],
+  ["M9", 461.032, 294.000],
+  ["M9", 461.032, 300.000],
+  ["M9", 493.032, 294.000],
+  ["M9", 493.032, 300.000],
+  ["M9", 501.032, 294.000],
+  ["M9", 501.032, 300.000],
+  ["M9", 533.032, 294.000],
+  ["M9", 533.032, 300.000],
+  ["M9", 541.032, 294.000],
+  ["M9", 541.032, 300.000],
+  ["M9", 573.032, 294.000],
+  ["M9", 573.032, 300.000],
+  ["M9", 581.032, 294.000],
+  ["M9", 581.032, 300.000],
+  ["M9", 613.032, 294.000],
+  ["M9", 613.032, 300.000],
+  ["M9", 621.032, 294.000],
+  ["M9", 621.032, 300.000],
 ]
-# VSS: 112 bumps, 672 feed points
+# VSS: 136 bumps, 726 feed points
 sources.VSS = [
+  ["M9", 2.432, 6.000],
+  ["M9", 34.432, 6.000],
+  ["M9", 42.432, 6.000],
+  ["M9", 74.432, 6.000],
+  ["M9", 82.432, 6.000],
+  ["M9", 114.432, 6.000],
+  ["M9", 122.432, 6.000],
+  ["M9", 154.432, 6.000],
+  ["M9", 162.432, 6.000],
+  ["M9", 194.432, 6.000],
+  ["M9", 202.432, 6.000],
+  ["M9", 234.432, 6.000],
+  ["M9", 242.432, 6.000],
+  ["M9", 274.432, 6.000],
+  ["M9", 282.432, 6.000],
+  ["M9", 314.432, 6.000],
+  ["M9", 322.432, 6.000],
+  ["M9", 354.432, 6.000],
+  ["M9", 362.432, 6.000],
+  ["M9", 394.432, 6.000],
+  ["M9", 402.432, 6.000],
+  ["M9", 434.432, 6.000],
+  ["M9", 442.432, 6.000],
+  ["M9", 474.432, 6.000],
+  ["M9", 482.432, 6.000],
+  ["M9", 514.432, 6.000],
+  ["M9", 522.432, 6.000],
+  ["M9", 554.432, 6.000],
+  ["M9", 562.432, 6.000],
+  ["M9", 594.432, 6.000],
+  ["M9", 602.432, 6.000],
+  ["M9", 634.432, 6.000],
+  ["M9", 642.432, 6.000],
+  ["M9", 2.432, 34.000],
+  ["M9", 2.432, 40.000],
+  ["M9", 2.432, 46.000],
   ["M9", 34.432, 34.000],
   ["M9", 34.432, 40.000],
   ["M9", 34.432, 46.000],
@@ -774,6 +874,9 @@ sources.VSS = [
   ["M9", 642.432, 34.000],
   ["M9", 642.432, 40.000],
   ["M9", 642.432, 46.000],
+  ["M9", 2.432, 74.000],
+  ["M9", 2.432, 80.000],
+  ["M9", 2.432, 86.000],
   ["M9", 34.432, 74.000],
   ["M9", 34.432, 80.000],
   ["M9", 34.432, 86.000],
@@ -870,6 +973,9 @@ sources.VSS = [
   ["M9", 642.432, 74.000],
   ["M9", 642.432, 80.000],
   ["M9", 642.432, 86.000],
+  ["M9", 2.432, 114.000],
+  ["M9", 2.432, 120.000],
+  ["M9", 2.432, 126.000],
   ["M9", 34.432, 114.000],
   ["M9", 34.432, 120.000],
   ["M9", 34.432, 126.000],
@@ -966,6 +1072,9 @@ sources.VSS = [
   ["M9", 642.432, 114.000],
   ["M9", 642.432, 120.000],
   ["M9", 642.432, 126.000],
+  ["M9", 2.432, 154.000],
+  ["M9", 2.432, 160.000],
+  ["M9", 2.432, 166.000],
   ["M9", 34.432, 154.000],
   ["M9", 34.432, 160.000],
   ["M9", 34.432, 166.000],
@@ -1062,6 +1171,9 @@ sources.VSS = [
   ["M9", 642.432, 154.000],
   ["M9", 642.432, 160.000],
   ["M9", 642.432, 166.000],
+  ["M9", 2.432, 194.000],
+  ["M9", 2.432, 200.000],
+  ["M9", 2.432, 206.000],
   ["M9", 34.432, 194.000],
   ["M9", 34.432, 200.000],
   ["M9", 34.432, 206.000],
@@ -1158,6 +1270,9 @@ sources.VSS = [
   ["M9", 642.432, 194.000],
   ["M9", 642.432, 200.000],
   ["M9", 642.432, 206.000],
+  ["M9", 2.432, 234.000],
+  ["M9", 2.432, 240.000],
+  ["M9", 2.432, 246.000],
   ["M9", 34.432, 234.000],
   ["M9", 34.432, 240.000],
   ["M9", 34.432, 246.000],
@@ -1254,6 +1369,9 @@ sources.VSS = [
   ["M9", 642.432, 234.000],
   ["M9", 642.432, 240.000],
   ["M9", 642.432, 246.000],
+  ["M9", 2.432, 274.000],
+  ["M9", 2.432, 280.000],
+  ["M9", 2.432, 286.000],
   ["M9", 34.432, 274.000],
   ["M9", 34.432, 280.000],
   ["M9", 34.432, 286.000],

@@ -4,7 +4,10 @@
 Each rail is fed from bumps on a 40 um grid, VDD and VSS interleaved by half
 a pitch in both directions. A bump is a 16 um pad, and it feeds every M9
 strap of its rail under it at three points 6 um apart, so one bump is not
-one point of current on a thin strap.
+one point of current on a thin strap. The die's bump array does not stop at
+the block's outline, so a pad that straddles an edge feeds the straps inside
+the outline through the points that lie inside it. Cut off at the outline
+instead, each rail had one edge strip 30 to 40 um from its nearest bump.
 """
 
 import argparse
@@ -35,10 +38,10 @@ def main():
     for rail, (x0, y0, strap) in rails.items():
         points = []
         bumps = 0
-        y = y0
-        while y + 6.0 < height:
-            x = x0
-            while x < width:
+        y = y0 - args.pitch * int((y0 + args.pad / 2) // args.pitch)
+        while y - args.pad / 2 < height:
+            x = x0 - args.pitch * int((x0 + args.pad / 2) // args.pitch)
+            while x - args.pad / 2 < width:
                 centres = []
                 k = 0
                 while strap + k * args.strap_pitch + args.strap_width / 2 < width:
@@ -46,11 +49,12 @@ def main():
                     if abs(centre - x) <= args.pad / 2:
                         centres.append(centre)
                     k += 1
-                if centres:
+                inside = [y + dy for dy in (-6.0, 0.0, 6.0) if 0.0 < y + dy < height]
+                if centres and inside:
                     bumps += 1
                     for centre in centres:
-                        for dy in (-6.0, 0.0, 6.0):
-                            points.append(f'["M9", {centre:.3f}, {y + dy:.3f}]')
+                        for point_y in inside:
+                            points.append(f'["M9", {centre:.3f}, {point_y:.3f}]')
                 x += args.pitch
             y += args.pitch
         lines.append(f"# {rail}: {bumps} bumps, {len(points)} feed points")

@@ -32,6 +32,11 @@ export MAX_ROUTING_LAYER = M7
 
 export SCAN_ENABLE_PORT = scan_en
 
+# The flow times scan_en and test_mode as free inputs rather than at their
+# functional 0. Held constant, their ports got no buffer and their 2,300
+# loads no tree, and shift paths no hold repair.
+export ACL_FREE_TEST_PINS = 1
+
 # Geometry written by floorplan.py from the partition abstract
 export TOP_FLOORPLAN_TCL = $(OBJECTS_DIR)/floorplan/floorplan.tcl
 -include $(OBJECTS_DIR)/floorplan/floorplan.mk
@@ -99,16 +104,20 @@ export ACL_CLOCK_OFF_MASTERS  = acl_part
 export ACL_BLOCK_CLOCK_LIBS   = acl_part $(PART_VIEWS)/acl_part_slow.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 10
 
 # routing stage
-# Repair at global route is left out: on the first pass its repair_design
-# over 27,000 nets had not finished after 40 minutes, so the tree's repair is
-# the last.
+# The flow's repair at global route is left out, since its repair_design
+# over 27,000 nets had not finished after 40 minutes. Timing alone is
+# repaired after global route instead (POST_GLOBAL_ROUTE_TCL), with margins
+# for the difference to the extracted parasitics.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_post.tcl
 export ACL_CLOCK_LAYERS        = M6-M7
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_SETUP_SLACK_MARGIN  = 15
+export GRT_HOLD_SLACK_MARGIN   = 10
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

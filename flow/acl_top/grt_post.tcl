@@ -1,0 +1,29 @@
+# Timing repair on global-route parasitics
+#
+# The tree's repair works from placement estimates, whose clock latencies
+# were 23 to 72 ps off the routed ones register by register (top-route-1).
+# So the last hold and setup repair runs here, with the tree and the
+# signal nets routed. Only timing is repaired: repair_design over all nets
+# took more than 40 minutes at this stage.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_timing -setup -hold \
+  -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The flow wrote the guides before this hook
+write_guides $::env(RESULTS_DIR)/route.guide
