@@ -83,9 +83,15 @@ set_output_delay {*}$config -max 1200 [get_ports {scan_out[87]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[87]}]
 
 # Test controls when left free, 30% of the core period
+# The flow frees them only so that their nets get buffer trees and the shift
+# paths hold repair. Both modes hold them constant (0 in func, 1 in shift),
+# so no path starts at them in either mode, and their setup is left untimed
+# here. Timed at the core clock, their 2,300-pin trees across the die missed
+# by up to 1.5 ns and held up setup repair everywhere else.
 if {[info exists ::env(ACL_FREE_TEST_PINS)] && $::env(ACL_FREE_TEST_PINS)} {
   set_input_delay {*}$core -max 285.6 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Resets and crossings

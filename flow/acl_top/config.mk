@@ -89,7 +89,7 @@ export GPL_TIMING_DRIVEN      = 0
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 
 # cts stage
 # As in the partition, repair follows the tree in POST_CTS_TCL. The

@@ -127,6 +127,7 @@ top-place: top-floorplan
 	$(STAGE) top-place --stamp $(TOP_STAMPS)/place --after $(TOP_STAMPS)/floorplan \
 	  --outputs $(TOP_RES)/3_3_place_gp.odb \
 	  --inputs flow/acl_top/pins.tcl flow/acl_top/port_buffers.tcl flow/acl_top/scan_chains.tcl flow/acl_top/scan_stitch.tcl \
+	    flow/acl_top/place_post.tcl flow/acl_top/test_trees.tcl \
 	  --section $(TOP_CONFIG):placement \
 	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(STAGE) top-place-report --stamp $(TOP_STAMPS)/place_report --after $(TOP_STAMPS)/place \
