@@ -104,7 +104,6 @@ export ACL_CLOCK_OFF_MASTERS  = acl_part
 export ACL_BLOCK_CLOCK_LIBS   = acl_part $(PART_VIEWS)/acl_part_slow.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 10
 
 # routing stage
@@ -118,6 +117,10 @@ export ACL_CLOCK_LAYERS        = M6-M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_SETUP_SLACK_MARGIN  = 15
 export GRT_HOLD_SLACK_MARGIN   = 10
+# Every input has a minimum delay of 0 against the mean clock arrival, so
+# the 800 request and pass-through input registers need several hold
+# buffers each at FF, more than repair_timing inserts by default (RSZ-0060).
+export GRT_MAX_BUFFER_PERCENT  = 60
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -6,12 +6,13 @@
 # those latencies.
 set_wire_rc -clock -layer M6
 
-# Every input has a minimum delay of 0 against the mean clock arrival, so
-# each of the 800 request and pass-through input registers needs about five
-# hold buffers at FF, more than repair_timing inserts by default (RSZ-0060).
+# Setup alone is repaired here, and hold after global route (grt_post.tcl).
+# Repaired on these estimates, hold took 6,000 to 7,400 buffers, five on
+# each pass-through input where sign-off then found 76 ps to spare, and
+# they crowded the north strip until global route overflowed there.
 rename repair_timing_helper orfs_repair_timing_helper
 proc repair_timing_helper { args } {
-  orfs_repair_timing_helper -max_buffer_percent 60 {*}$args
+  orfs_repair_timing_helper -setup -max_buffer_percent 60 {*}$args
 }
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common cts_post.tcl]

@@ -2,9 +2,9 @@
 #
 # The tree's repair works from placement estimates, whose clock latencies
 # were 23 to 72 ps off the routed ones register by register (top-route-1).
-# So the last hold and setup repair runs here, with the tree and the
-# signal nets routed. Only timing is repaired: repair_design over all nets
-# took more than 40 minutes at this stage.
+# So hold is repaired here, with the tree and the signal nets routed, and
+# setup again. Only timing is repaired: repair_design over all nets took
+# more than 40 minutes at this stage.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -14,7 +14,7 @@ global_route -start_incremental
 repair_timing -setup -hold \
   -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) \
   -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
-  -max_buffer_percent 60
+  -max_buffer_percent $::env(GRT_MAX_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

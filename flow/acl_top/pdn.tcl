@@ -15,10 +15,7 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-# M5 every 112 tracks (5.376 um): at 225 (10.8 um) the strips dropped 8 to
-# 22 mV even beside a bump, three times the centre channel's figure, under
-# the pass-through registers and their clock load.
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.376} \
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} \
   -offset {2.7}
 add_pdn_stripe -grid {top} -layer {M6} -width [dict get $::floorplan m6_width] \
   -spacing [dict get $::floorplan m6_spacing] -pitch [dict get $::floorplan m6_pitch] \
