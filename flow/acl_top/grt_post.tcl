@@ -5,7 +5,18 @@
 # So hold is repaired here, with the tree and the signal nets routed, and
 # setup again. Only timing is repaired: repair_design over all nets took
 # more than 40 minutes at this stage.
-estimate_parasitics -global_routing
+#
+# The repair runs on the global-route parasitics written out and read back.
+# Left in global-route mode, the resizer reroutes every net that it changes
+# as it goes, and hold repair had not finished its first pass after ten
+# minutes. Read back, each new net is estimated from placement, and all are
+# routed together when the incremental route ends.
+set spef_stem $::env(OBJECTS_DIR)/5_1_grt_repair
+estimate_parasitics -global_routing -spef_file $spef_stem.spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
