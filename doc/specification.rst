@@ -764,7 +764,9 @@ With about 100 mW of logic, the block draws about 310 mW over 0.197 mm2, about 1
 The top is fed from a bump array with each rail's bumps on a 40 um grid over the block, not from all its straps.
 One source point per bump would overstate the drop, at about 1.9%.
 So each bump is modelled as a 16 um pad that feeds the M9 straps under it at several points, and the top's sign-off configuration lists these points.
-If the first routed run reads more than 1.5%, the bump pitch is tightened.
+The die's array runs on past the block's outline, so a pad that straddles an edge feeds the straps inside the outline from the points that lie inside it.
+Cut off at the outline, the last VDD row stood 34 um short of the north strip and the first VSS row 28 um above the south strip.
+If a routed run reads more than 1.5%, the bump pitch is tightened.
 
 
 Scan and test
