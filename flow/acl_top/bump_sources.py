@@ -44,7 +44,7 @@ def main():
             while x - args.pad / 2 < width:
                 centres = []
                 k = 0
-                while strap + k * args.strap_pitch + args.strap_width / 2 < width:
+                while strap + k * args.strap_pitch + args.strap_width <= width:
                     centre = strap + k * args.strap_pitch + args.strap_width / 2
                     if abs(centre - x) <= args.pad / 2:
                         centres.append(centre)
