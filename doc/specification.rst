@@ -753,6 +753,7 @@ Power
 =====
 
 Partitions have M1 and M2 rails and M5 and M6 straps, and their M6 straps are the supply pins of the block.
+The M5 straps stand 3.78 um apart, at the offset that keeps them farthest from the SRAMs' pin columns, because a pair over a column takes the pins' V4 access, and under the M6 band their only other way out is M4.
 The top has M8 and M9 meshes and drops vias through M7 onto the partitions' M6 straps.
 The top's own rows in the strips and the channel get M1 and M2 rails fed from the mesh.
 

@@ -139,3 +139,63 @@ core's. "Not run" means the run stopped before that stage.
      - 4 (M4 spacing, KLayout deck)
      - 197,263 (die)
      - Top, first pass to GDS
+   * - part-route-4
+     - acl_part
+     - GDS (superseded before sign-off)
+     - +16.7 (flow, SS)
+     - 0
+     - not run
+     - 0
+     - 2 router markers (one short)
+     - 20,430
+     - Second pass to GDS
+   * - part-route-5
+     - acl_part
+     - GDS, whole sign-off run
+     - +20.5 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 20,430
+     - Second pass to GDS
+   * - top-trial-1
+     - acl_top, views of part-route-3
+     - global route (stopped)
+     - -1,485 (after the tree, scan_en)
+     - -1.27e6
+     - not repaired
+     - 157 (25th extra round)
+     - not run
+     - 197,263 (die)
+     - Second pass to GDS
+   * - top-trial-2
+     - acl_top, views of part-route-3
+     - repair after global route (stopped)
+     - -125.2 (global route)
+     - -125.2
+     - -154.5 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Second pass to GDS
+   * - top-route-2
+     - acl_top, views of part-route-5
+     - GDS, whole sign-off run
+     - -34.9 (sign-off, SS); -114.1 flat
+     - -376
+     - -9.5 (sign-off, FF); -10.0 flat
+     - 0
+     - 0
+     - 197,263 (die)
+     - Second pass to GDS
+   * - top-trial-3
+     - acl_top, views of part-route-5
+     - repair after global route
+     - -20.3 (global route)
+     - -478
+     - +2.6 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Second pass to GDS

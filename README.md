@@ -13,59 +13,57 @@ ageing derate on every cell delay.
 
 ![Routed partition](runs/images/acl_part_routed.png)
 
-The routed partition (run part-route-3, the flow's own picture): seven SRAM macros
+The routed partition (run part-route-5, the flow's own picture): seven SRAM macros
 in one row along the north edge with the M6 band over their top 20 um, the
 logic band and the pins along the south edge, and M5/M6 straps over all.
 
 ![Routed top](runs/images/acl_top_routed.png)
 
-The routed top (run top-route-1): eight partition copies in two rows of four,
+The routed top (run top-route-2): eight partition copies in two rows of four,
 the centre channel between the rows, the port strips along the edges, and the
 top's M7 to M9 grid over all.
 
 ## Status
 
-The partition has been taken to GDS three times and the top once, each judged
-by a whole sign-off run. Nothing is signed off. The figures below come from the
-runs in runs/index.rst. The partition's third build (part-route-3) was built on
-commit ddea76d and the top (top-route-1) on commit 742e4c6. Since then the tree
-step's rule for output port nets moved into the script that both levels share,
-a routing comment changed and the top's sign-off configuration gained its
-crossing and constant-output entries, so the next build of each level starts
-again from its tree (runs/part-first-pass.rst, runs/top-first-pass.rst). The
-bench, mutant and coverage figures are those of the CI run on this landing, and
-the run records in runs/ have the report lines. Figures that time SRAM paths
-rest on the SRAMs' typical-only views (with the 10% derate), and the top's rest
-on the partition's views as well, so all timing figures are estimates.
+Both levels have been taken to GDS a second time and judged by whole sign-off
+runs. Nothing is signed off. Both builds use the flow files of commit edfbf6b:
+the partition (part-route-5) was built in a second checkout, and the top
+(top-route-2) from views of that partition. The partition's run is open on two electrical
+items and the top's on timing, slew, clock skew and IR drop, each listed in
+signoff/pending (runs/second-pass.rst). The bench, mutant and coverage figures
+are those of the sign-off runs. Figures that time SRAM paths rest on the SRAMs'
+typical-only views (with the 10% derate), and the top's rest on the partition's
+views as well, so all timing figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.000 (`FIGURE lookups_per_cycle`) | bench, `+test=workload` |
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
-| Partition setup, SS | met with the grade's derates | +23.3 ps (sign-off, all modes) | part-route-3 |
-| Partition hold, FF and SS | met | +3.0 ps (sign-off, all modes) | part-route-3 |
-| Top setup / hold, SS and FF | met | -54.1 ps / -21.6 ps (sign-off, partitions by their views); flat: -144.3 ps / -29.7 ps (flow parasitics) | top-route-1 |
-| Top IR drop | 1.5% share of 2% | 3.14% VDD, 3.29% VSS | top-route-1 |
-| Max transition, data / clock | 100 ps / 60 ps | partition: 133.6 ps on scan_out[7] / 63.7 ps at TT on 5 pins | part-route-3 |
-| Partition IR drop | 0.5% share of 2% | 0.31% VDD, 0.38% VSS at 53.1 mW | part-route-3 |
-| Partition DRC / LVS | clean | KLayout deck clean; 4 router markers, 1 supply short (LVS) | part-route-3 |
-| Partition utilization | 52% | 52.6% placed, 54.4% routed | part-route-3 |
-| Partition cells | about 21,500 planned | 17,519 routed (12,123 at synthesis) | part-route-3 |
-| Top cells | about 9,500 planned | 6,532 at synthesis, 31,946 with 5,792 taps after the tree | top-route-1, top-grt-4 |
-| SLVT share | at most 32% of cells | 14.5% (partition), 7.1% of 26,154 cells (top, taps aside) | part-route-3, top-route-1 (check_floorplan.py) |
-| Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py on part-route-3 and top-grt-4 |
-| Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-grt-4 |
-| Top global route | no overflow | 0 | top-grt-4 |
-| Top detailed route | clean | 0 violations after 16 iterations (85 min) | top-route-1 |
-| Top DRC / LVS | clean | KLayout deck: 4 M4 spacing markers in 403 of 2,015 windows; LVS pass | top-route-1 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-3, CI |
+| Partition setup, SS | met with the grade's derates | +20.5 ps (sign-off, all modes) | part-route-5 |
+| Partition hold, FF and SS | met | +3.4 ps (sign-off, all modes) | part-route-5 |
+| Top setup / hold, SS and FF | met | -34.9 ps (41 endpoints) / -9.5 ps (9) at sign-off, partitions by their views; flat: -114.1 ps / -10.0 ps | top-route-2 |
+| Top IR drop | 1.5% share of 2% | 2.48% VDD, 2.82% VSS | top-route-2 |
+| Max transition, data / clock | 100 ps / 60 ps | partition: 101.4 ps on 2 pins / 51.7 ps; top: 1,746 pins over (486 ps worst) / 66.1 ps at TT on 4 pins | part-route-5, top-route-2 |
+| Port skew, top | sign-off's bar, 47.6 ps | 59.7 ps at SS (96 of 1,487 port registers) | top-route-2 |
+| Partition IR drop | 0.5% share of 2% | 0.33% VDD, 0.35% VSS at 53.2 mW | part-route-5 |
+| Partition DRC / LVS | clean | router and KLayout deck clean, LVS pass | part-route-5 |
+| Partition utilization | 52% | 52.6% placed, 54.6% routed | part-route-5 |
+| Partition cells | about 21,500 planned | 17,956 routed (12,123 at synthesis) | part-route-5 |
+| Top cells | about 9,500 planned | 6,532 at synthesis, 25,778 routed (taps aside) | top-route-2 |
+| SLVT share | at most 32% of cells | 14.2% (partition), 7.6% (top, taps aside) | check_floorplan.py on part-route-5 and top-route-2 |
+| Scan chains | at most 400 flops | 10 of 296 to 297 per partition, 8 at the top of 277 to 313 | scan_shift.py on part-route-5 and top-route-2 |
+| Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | top-route-2 |
+| Top global route | no overflow | 0 | top-route-2 |
+| Top detailed route | clean | 0 violations (75 min) | top-route-2 |
+| Top DRC / LVS | clean | KLayout deck clean in 403 of 2,015 windows; LVS pass | top-route-2 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | part-route-5, top-route-2 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | part-route-5, top-route-2 |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
 which gives 10,240 rules in 56 SRAM macros. The block is about 14,000 placed cells
-per partition before the clock tree and repair (17,500 routed) and about 32,000 at
-the top with its taps after its tree, about 172,000 in all against the plan's
+per partition before the clock tree and repair (18,000 routed) and about 25,800
+routed at the top (taps aside), about 169,000 in all against the plan's
 182,000.
 
 ## RTL freeze
@@ -137,40 +135,33 @@ units. Logs go to build/ci/.
 
 Every open sign-off item stands in signoff/pending with its figure. In short:
 
-- The top's first route misses setup by 54.1 ps and hold by 21.6 ps at
-  sign-off, and 144.3 ps of setup in the flat timing, which sees the partitions'
-  registers clocked 28 to 66 ps after the top's at FF (scripts/flat_timing.py
-  on the sign-off netlists and parasitics). Its scan_en and the
-  partitions' scan_en and test_mode pins are driven by their ports without a
-  buffer tree (they had no loads when the ports were buffered), 2,282 pins at
-  60 ns, and its drop is 3.1 to 3.3% against its 1.5% share, worst in the
-  north and south strips. The KLayout deck found 4 M4 spacing markers in the
-  strips, and the clock-routing report 175 top trunk wires (592 um) off M6-M7.
-  runs/top-first-pass.rst has the details.
-- After the top's tree, hold repair puts about 6,000 buffers on the
-  pass-through registers' scan inputs (up to -136 ps before repair), which
-  points at skew between the stage registers that a chain links. The top has
-  no repair after its tree: the flow's repair at global route ran past 40
-  minutes, and a scripted ECO on a routed database, tried on the partition,
-  restarted every net in the detailed router and crashed.
-- The partition's third build leaves 4 router markers and one supply short
-  (LVS) at bank 2's pins under the M6 band, where bank 2 and bank 3 face each
-  other's pin edges across a 10 um channel. Turning bank 2 or widening that
-  channel is a floorplan change.
-- Its scan outputs never had port buffers (the chains are joined to the ports
-  after the flow buffers them), and that build kept every output port net from
-  repair, so scan_out[7] reaches 133.6 ps. The tree step now keeps only the
-  ports that a buffer drives, which the next build of each level takes up. Five partition clock pins are at up to 63.7 ps at TT against 60, and
-  the cause is not traced.
-- The clock-routing report of the partition finds 113 trunk wires (196 um) and
-  91 vias off M5-M6, the longest an 18.6 um run on M4 along the north edge
-  under the M6 band.
+- The top misses setup by 34.9 ps and hold by 9.5 ps at sign-off. The setup
+  misses are pass-through inputs, each still carrying five hold buffers from
+  the repair after global route. Flat timing (scripts/flat_timing.py on the
+  sign-off netlists and parasitics) misses setup by 114.1 ps on the same
+  inputs, since the partitions' registers are clocked 71 to 106 ps after the
+  top's at SS and move the mean arrival that the input budgets follow.
+- 1,746 pins at the top are over the slew limit at SS. The scan_en tree's leaf
+  buffers whose group centre fell inside a partition were legalized up to
+  70 um away after repair_design had run, and nets changed after global route
+  get no design repair. A trial with repair_design in the repair after global
+  route and each tree buffer at its nearest member still left 1,013 pins over
+  at global route, 220 of them scan-enable pins.
+- The top's port skew is 59.7 ps at SS against 47.6, the east pass-through
+  registers clocked late, and 4 cfg_clk pins reach 66.1 ps at TT.
+- The top drops 2.48% (VDD) and 2.82% (VSS) against its 1.5% share, worst in
+  the south strip and at one partition. Bumps on a 30 um grid read 2.66% on
+  VSS in an IR-only run, so the bump pitch is not the main cause.
+- The partition has two electrical misses: two verify-lane pins 1.4 ps over the
+  slew limit and scan_out[0] without a port buffer.
+- The clock-routing report finds 53 partition and 207 top trunk wires off their
+  layers. In the partition most lie under the M6 band, where M6 is kept free.
 - On the first pass the gate-level run of the synthesized netlist from all-ones
   flip-flops could not settle one table write in the config-reset run; the later
   builds passed it, and the cause is not understood.
 - The floorplan changes of the first pass (both pass-through stages a sixth of
   the die in from their edges, the pair merges of columns 0 and 1 half-way along
   the channel, the partitions' M5 and M6 obstructions as routing blockages of
-  the top) and the pass-through input buffers in the stage-1 region are recorded
-  in the specification and runs/, but have not had the independent review that
-  the plan had.
+  the top), the pass-through input buffers in the stage-1 region and the
+  partition's M5 strap offset are recorded in the specification and runs/, but
+  have not had the independent review that the plan had.
