@@ -10,6 +10,17 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
+  // Power-up contents
+  // A random start in Verilator gives every word of an array the same value,
+  // so each word is drawn on its own when the start is random.
+  logic [127:0] start_sample;
+
+  initial begin
+    if (start_sample != '0 && start_sample != '1)
+      foreach (mem[address])
+        mem[address] = {$urandom, $urandom, $urandom, $urandom};
+  end
+
   // A read returns the word as it was before a write in the same cycle
   always_ff @(posedge clk) begin
     if (ce_in) begin
