@@ -120,12 +120,12 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-21
      - A clock gate joins the trunk group of the place where the gate stands, not where its registers stand. In top-route-4b the pair merge gate of column 3 stood at x = 458.6 um at placement, west of the column 2/3 boundary at 478.2 um, and joined column 2's channel group, whose driver is at 431.1 um. Its 27 registers stand between 462.7 and 604.7 um, up to 175 um from that driver, and the clock transition at ``g_column[3].u_merge/pair_priority[0]`` is 94.2 ps at TT against 60 ps.
      - high
-     - Not fixed. Grouping each gate by the centre of its registers, and moving it there, was tried alone (top-route-4c): the gate joined column 3's group, but the worst clock transition at these registers stayed at 121.2 ps on the global route's parasitics at SS, because a leaf buffer below the gate drives 12 of them over about 100 um of channel (118.2 ps at ``pair_priority[0]``). The registers' spread along the channel and the tree builder's leaf clusters have to be dealt with as well.
+     - Not fixed. Grouping each gate by the centre of its registers, and moving it there, was tried alone (top-route-4c): the gate joined column 3's group, but the worst clock transition at these registers stayed at 121.2 ps on the global route's parasitics at SS, because a leaf buffer below the gate drives 12 of them over about 100 um of channel (118.2 ps at ``pair_priority[0]``). The registers' spread along the channel and the tree builder's leaf clusters have to be dealt with as well. In the release (top-route-7) column 3's merge registers stand in two clumps, near x = 463 and x = 602 um, with one leaf buffer of the gate at each; the leaf at 500 um drives the 11 registers of the west clump and ``pair_priority[0]`` in the east clump, 100 um away (106.4 ps at SS), while the other leaf drives its 16 neighbours 4 um from it. A cfg_clk register, ``u_cmd_sync/settle_count[2]``, stands 65 um from its group's balancing buffer (121.3 ps at SS). Reconnecting each such register to the nearest leaf of the same gate or group, after the tree is built, is the fix to try.
      - Sign-off clock slew at the top
    * - DR-22
      - The key bus from the request register in the west strip to the partitions of column 3 is about 570 um and takes 687 ps through 14 repeaters (1.21 ps/um) at SS with the derate. With the request register levelled with the partitions' registers the hop keeps about 4 ps, and in top-route-4b it misses by 4.1 ps at sign-off and by 42.9 ps in flat timing.
      - high
-     - Not fixed yet. Either the west group is clocked about 25 ps early, with the reason written in the trunk script (its inputs keep 114.6 ps of setup at SS at sign-off), or the key bus gets a stage before the far columns, which takes the latency from 12 to 13 cycles, within the bound of 17.
+     - Not fixed yet. Either the west group is clocked about 25 ps early, with the reason written in the trunk script (its inputs keep 114.6 ps of setup at SS at sign-off), or the key bus gets a stage before the far columns, which takes the latency from 12 to 13 cycles, within the bound of 17. A trial that balanced the request register's groups 35 ps ahead of the rest (top-cts-7a) gained only 10 ps at global route (-36.6 against -46.9 ps), because the request register's clock gate then missed its enable setup by 19 ps on placement estimates, and it cost 7 ps of hold. The lead alone is not enough. Flat timing of the release (top-route-7 with part-route-7, -33.1 ps) then showed where the key bus loses most: inside the partition each ``lk_data`` bit passes its input buffer and five hold buffers (175 ps at SS) before ``u_slot/stage1_data``, because the partition's constraints give ``lk_*`` a minimum input delay of 0 against its mean clock arrival while ``stage1_data`` is clocked behind a gate and two balancing buffers. The key bus reaches even column 0 far later than that at FF, so the partition's minimum input delay for ``lk_*`` is to be raised to what the top delivers, which the top's hold check at the partition pins then holds it to.
      - Sign-off setup at SS, flat timing of the key hop
    * - DR-23
      - Hold repair puts the pass-through inputs' hold buffers at the pin end, in the west strip, before the port buffer, and the stage-2 output inverter is not held with its register (``pt_out[242]``: register at 523.2 um, inverter 16 um away, then two repeaters to the output buffer at the pin). Of the 81 pins over the slew limit in top-route-4b, 36 are on pass-through inputs (worst 160.9 ps at ``hold15716/A`` of ``pt_in[454]``) and 14 on pass-through outputs.
@@ -140,7 +140,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-25
      - The pass-through inputs have a minimum input delay of 0 against the mean arrival, while the north stage-1 registers are clocked from 506 to 529 ps at SS and 320.5 to 336.3 ps at FF. Hold from ``pt_in[336]`` to its register passes by 0.12 ps at FF.
      - low
-     - Not fixed yet. The stage-1 groups' spread is to be tightened, or hold repair given a margin on these 640 endpoints.
+     - Not fixed yet. The stage-1 groups' spread is to be tightened, or hold repair given a margin on these 640 endpoints. In the release (top-route-7) the top's own run passes hold by 3.2 ps at FF, and flat timing, whose mean arrival counts the partitions' registers too, misses it by 8.8 ps on 28 of them (``pt_in[170]`` to ``u_passthrough/west_stage[170]``).
      - Sign-off hold at FF on the pass-through inputs
 
 Rows DR-14 to DR-17 were checked against the RTL after it was written, with the runs in their last column.

@@ -153,6 +153,30 @@ violations at 70% of its first pass after 27 minutes and was stopped: at the
 top the long nets need M6 and M7, and guides on M2 to M5 over their whole box
 crowd them into the channel.
 
+Guides from an incremental global route (part-eco-3)
+----------------------------------------------------
+
+On part-route-7 (the release build, equal to part-route-6) we ran the stage
+with the repairs inside an incremental global route, so that every net they
+change gets guides along its own global route, and without the box guides.
+The repair was the same as before (18 buffers for slew, 136 hold buffers, 155
+cells added or resized, 311 nets with their wires taken off, 4 of them from
+the route's violations). A first version also ran a whole global route ahead
+of the incremental one; it routed no net (``GRT-0014 Routed nets: 0``, the
+nets all have wires), and the router's first pass then ended as in the version
+without it. With 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 644.   (first pass, 13 min)
+   [INFO DRT-0199]   Number of violations = 463.   (second pass)
+   [INFO DRT-0199]   Number of violations = 460.   (third pass)
+
+The run was stopped there, about 28 minutes into the route, so the stage is
+still off. Whether the new nets were all routed was not reached. The next
+attempt takes every wire off and routes the whole partition from its guides,
+the new nets' guides included. The sign-off tool's notes on closing (section
+asap7, at 20,000 cells and more) give about 20 minutes for that on a routed
+block, with slack within 7 ps.
+
 Open
 ----
 

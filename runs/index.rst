@@ -399,3 +399,43 @@ core's. "Not run" means the run stopped before that stage.
      - not run
      - 197,263 (die)
      - Top pass-through hop
+   * - part-route-7
+     - acl_part, release 1.0 (commit 77abd09, fresh build folders)
+     - GDS, whole sign-off run
+     - +34.0 (sign-off, SS)
+     - 0
+     - -2.8 (sign-off)
+     - 0
+     - 4 (router, at SRAM pins)
+     - 20,430
+     - Release 1.0
+   * - top-route-7
+     - acl_top, release 1.0 (commit 77abd09), views of part-route-7
+     - GDS, whole sign-off run
+     - +6.5 (sign-off, SS); -46.9 at global route
+     - 0 (sign-off)
+     - +3.0 (sign-off, FF); -5.5 at global route
+     - 0
+     - 1 (router, M6 spacing to a partition obstruction)
+     - 197,263 (die)
+     - Release 1.0
+   * - top-cts-7a
+     - acl_top, trial on top-route-7's placement: request register's group 35 ps ahead in the balancing, leaf clusters of at most 30 um (not committed)
+     - repair after global route
+     - -36.6 (global route)
+     - -1,558
+     - -12.7 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Release 1.0
+   * - part-eco-3
+     - acl_part, ECO stage on part-route-7 with the repairs inside an incremental global route (not committed)
+     - ECO route, stopped after three passes
+     - +55.6 (extracted, before repair)
+     - 0
+     - -13.1 (extracted, before repair, test pins free)
+     - not run
+     - 644, 463 and 460 after passes 1 to 3
+     - 20,430
+     - Release 1.0
