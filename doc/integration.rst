@@ -8,8 +8,8 @@ Lookups enter on the west edge and results leave on the east edge exactly 12 cyc
 The parser's 640-bit header bus crosses the block from west to east in two register stages, and tables are loaded through a register port on ``cfg_clk`` at 250 MHz on the north edge.
 The ports, registers and transfer rules are given in the Noatak-ACL interface, and this note adds what the chip's floorplan, clock tree, power grid and test need.
 
-The block is not signed off.
-The top's run top-route-2 is open on setup (-34.9 ps), hold (-9.5 ps), slew, port skew and IR drop, and the partition's run part-route-5 on two electrical items.
+This note describes release 1.0, whose runs are part-route-7 and top-route-7, and the block is not signed off.
+The top's run meets setup and hold but is open on slew (87 pins), clock slew (4 pins), IR drop (2.57%) and one router violation, and the partition's run on four router violations at SRAM pins and a 2.8 ps hold miss.
 Every timing figure below comes from those sign-off runs and is an estimate, because the SRAM paths inside the partitions rest on the macros' typical-only views with a 10% derate, and the top is timed on the partitions' views.
 
 
@@ -18,7 +18,7 @@ Ports
 
 Every port budget is the external delay from the block's mean clock arrival at its port registers, as a maximum, and every minimum delay is 0.
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 10 fF.
-Pin positions are those of top-route-2, measured from the block's lower-left corner.
+Pin positions are those of top-route-7, measured from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -101,35 +101,30 @@ Clocks
 
 The budgets above follow the mean arrival of each clock at the top's own registers, so the chip's tree must treat each clock pin as a sink with the insertion delay below.
 A chip register that launches into the block or captures from it then sees the same edge as the block's port registers, and has the whole budget for its clock-to-output and wire.
-The figures are the mean clock arrivals of the sign-off run top-route-2, in mode ``func``, with the grade's derates applied, and they are estimates.
+The figures are the mean clock arrivals of the sign-off run top-route-7, in mode ``func``, with the grade's derates applied, and they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Corner
      - ``clk``
      - ``cfg_clk``
-     - ``clk`` port skew
    * - SS (0.63 V, 100 C)
-     - 604.6 ps
-     - 420.4 ps
-     - 59.7 ps
+     - 527.9 ps
+     - 337.7 ps
    * - TT (0.70 V, 25 C)
-     - 457.7 ps
-     - 313.2 ps
-     - 47.61 ps
+     - 403.2 ps
+     - 248.0 ps
    * - FF (0.77 V, 0 C)
-     - 374.6 ps
-     - 252.2 ps
-     - 41.3 ps
+     - 332.9 ps
+     - 196.8 ps
 
 Port skew is the largest distance of a port register's arrival from the mean, against sign-off's bar of 47.6 ps.
-At SS it is 12.1 ps over, on the east pass-through registers, which are clocked late, and at TT 0.01 ps over. Both are open items.
-The ``cfg_clk`` port skew is at most 15.3 ps.
+For ``clk`` it is 20.4 ps at SS in top-route-7, and sign-off passes it at every corner.
 In ``shift`` both pins run at 100 MHz on the same trees.
 
-The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, but for ``clk`` the tool writes a minimum above the maximum (530.6 and 342.2 ps at SS, rising).
+The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, but for ``clk`` they do not follow the registers' arrivals (205.4 and 233.0 ps at SS, rising, in release 1.0, against a mean of 527.9 ps). Why the tool writes these values was not traced.
 The chip's tree should be balanced to the table above, not to those arcs.
 
 
@@ -190,17 +185,17 @@ The static IR drop limit of 2% per rail is shared as 0.5% inside a partition and
      - Measured
      - Run
    * - Power at the workload (TT, ``+test=workload``)
-     - 456 mW, of which 425.4 mW in the eight partitions
-     - top-route-2
+     - 453.5 mW, of which 424.4 mW in the partitions' SRAM macros
+     - top-route-7
    * - Power of one partition at the workload
-     - 53.2 mW, of which 51.7 mW in its SRAM macros
-     - part-route-5
-   * - Partition IR drop, VDD and VSS (limit 0.5%)
-     - 0.33% and 0.35%
-     - part-route-5
+     - 53.05 mW, of which 51.69 mW in its SRAM macros
+     - part-route-7
+   * - Partition IR drop, worst rail (limit 0.5%)
+     - 0.33%
+     - part-route-7
    * - Top IR drop, VDD and VSS (limit 1.5%)
-     - 2.48% and 2.82%, open
-     - top-route-2
+     - 2.57% and 2.56%, open
+     - top-route-7
 
 The SRAM macros' power is what their Liberty states, so the power and drop figures are estimates.
 
@@ -211,7 +206,7 @@ Scan
 The block is full scan with 88 chains, each with its own port pair.
 Chains 0 to 79 belong to the partitions (ten each, partition p on bits 10p to 10p + 9), chains 80 to 86 to the top on ``clk`` and chain 87 to the top on ``cfg_clk``.
 No chain holds more than 400 flops, and none mixes clocks.
-The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/scan_shift.py on part-route-5 and top-route-2).
+The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/check_floorplan.py and scripts/scan_shift.py on part-route-7 and top-route-7).
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +232,7 @@ Views
 =====
 
 ``make handoff`` writes the views into build/handoff/ from the routed databases of both levels, and its MANIFEST.tsv lists every file with its level, kind, corner or mode, source database with its SHA-256, the commit of the checkout and its size.
-The views of this note were written from part-route-5 and top-route-2.
+The views of release 1.0 were written from part-route-7 and top-route-7 (manifest of commit 77abd09, 30 views).
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +265,7 @@ The views of this note were written from part-route-5 and top-route-2.
 
 The SDC files take their clock reference from the sign-off tool's ``at_mean_arrival`` procedure, which returns the register clock pin nearest the mean arrival as ``-reference_pin``, so a chip-level run needs that procedure or a fixed reference pin in its place.
 The top's Liberty views are written on the partition views of the same hand-off, which include the partition's routed wire parasitics.
-The partition views that top-route-2 was built and signed off with were written without them, and they give the partition's clock tree path 56 to 68 ps lower at SS (309 against 365 ps at the maximum, rising).
+The partition views that top-route-7 was built and signed off with were written the same way, one corner a session from the routed partition with its extracted parasitics.
 
 
 Estimates

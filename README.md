@@ -11,64 +11,67 @@ the parser's 640-bit header bus across the block in two register stages. The
 target is ASAP7 at a long-life grade: SS (0.63 V, 100 C) with 5% OCV and a 7%
 ageing derate on every cell delay.
 
-![Routed partition](runs/images/acl_part_routed.png)
-
-The routed partition (run part-route-6, the flow's own picture): seven SRAM macros
-in one row along the north edge with the M6 band over their top 20 um, the
-logic band and the pins along the south edge, and M5/M6 straps over all.
-
 ![Routed top](runs/images/acl_top_routed.png)
 
-The routed top (run top-route-4b, fourth pass): eight partition copies in two
-rows of four, the centre channel between the rows, the port strips along the
-edges, and the top's M7 to M9 grid over all.
+The routed top of release 1.0 (run top-route-7, the flow's own picture): eight
+partition copies in two rows of four, the centre channel between the rows, the
+port strips along the edges, and the top's M7 to M9 grid over all. Each
+partition holds seven SRAM macros in one row along its outer edge, with its
+pins facing the channel.
 
 ## Status
 
-Nothing is signed off. The top of this pass is routed with the third pass's
-designed clock trunk and corrected partition views: top-route-4b (flow files
-of commit c09977f, on the views of part-route-6) routed to 0 violations in
-51 minutes and went through a whole sign-off run, which is open on setup
-(-4.1 ps on 8 key-bus endpoints), 81 slew pins, 4 clock pins, IR drop and the
-partition's own open run. Hold, port skew, routing, LVS, power, gate-level
-simulation and the bench pass there. Flat timing of the hierarchy reads
--42.9 ps setup at SS and -9.5 ps hold at FF, against -114.1 ps and -10.0 ps
-in the second pass, and the partitions' registers now sit within -4.4 to
-+14.7 ps of the top's at SS (runs/top-pass-through.rst). The partition is
-still part-route-6 (flow files of fbdc633), open on four router violations
-at SRAM pins and a 2.8 ps hold miss. The ECO stage now routes a repaired
-database once its parasitics are extracted in a session of its own
-(runs/eco.rst), but it is not yet switched on at either level. Every miss
-stands in signoff/pending. Figures that time SRAM paths rest on the SRAMs'
-typical-only views (with the 10% derate), and the top's rest on the
-partition's views as well, so all timing figures are estimates. Each figure
-names its run, and each run its commit above; the records of all of them are
-in the commit that carries this README.
+This is release 1.0, built from commit 77abd09 in a fresh clone with empty
+build folders (`make -j3 -k signoff handoff`, runs/release-1.0.rst). The figures
+below come from that run: the partition part-route-7 and the top top-route-7.
+The records and documents that describe it are in the commit that carries this
+README.
+
+Release 1.0 is not signed off. Both sign-off runs are open:
+
+- The partition (part-route-7, the same as part-route-6 figure for figure) ends
+  `SIGNOFF OPEN` on four router violations at SRAM pins and a 2.8 ps hold miss
+  on a scan input.
+- The top (top-route-7) meets setup and hold at sign-off for the first time.
+  Its run printed `SIGNOFF FAIL: 24 passed; failed: routing, slack; open:
+  ir, clocks, electrical, levels`. Slack failed only because the pending row
+  for setup had nothing left under it, and routing because the router's one
+  new violation had no row yet; both rows are corrected. It stays open on
+  slew, clock slew, IR drop, that router violation and the partition's run.
+
+Flat timing of the whole hierarchy still misses setup by 33.1 ps on the key
+bus into column 3 and hold by 8.8 ps on pass-through inputs. Flat timing also
+showed why the key bus misses: inside the partition every `lk_data` bit passes
+five hold buffers (175 ps at SS), because the partition's constraints give
+`lk_*` a minimum input delay of 0 (review row DR-22). Every miss stands in
+signoff/pending. Figures that time SRAM paths rest on the SRAMs' typical-only
+views (with the 10% derate), and the top's rest on the partition's views as
+well, so all timing figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.000 (`FIGURE lookups_per_cycle`) | bench, `+test=workload` |
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
-| Partition setup, SS | met with the grade's derates | +34.0 ps (sign-off, all modes) | part-route-6 |
-| Partition hold, FF and SS | met | -2.8 ps at FF, 2 scan-input endpoints | part-route-6 |
-| Partition DRC / LVS | clean | 4 router violations at SRAM pins; KLayout deck clean in the windows drawn; LVS pass | part-route-6 |
-| Partition slew, clock slew | 100 ps / 60 ps | pass / 41.7 ps | part-route-6 |
-| Partition IR drop | 0.5% share of 2% | 0.33% on each rail | part-route-6 |
-| Partition power | | 53.05 mW at the workload (53.18 before the clock-gate change) | part-route-6 |
-| Top setup / hold, SS and FF | met | -4.1 ps (8 endpoints, key bus to column 3) / +0.1 ps at sign-off; flat: -42.9 ps (170) / -9.5 ps (26) | top-route-4b with part-route-6 |
-| Top power | | 453.5 mW at the workload, the eight partitions included | top-route-4b |
-| Top DRC / LVS | clean | router 0; KLayout deck and LVS pass | top-route-4b |
-| Top IR drop | 1.5% share of 2% | 2.55% VDD, 2.58% VSS; a new grid read 1.10% / 1.01% rebuilt into top-route-2 | top-route-4b, top-ir-2 |
-| Top max transition | 100 ps | 81 pins over at SS (160.9 ps worst); 1,746 in top-route-2 | top-route-4b |
-| Port skew, top | sign-off's bar | pass (59.7 ps against 47.6 in top-route-2) | top-route-4b |
-| Partitions against the top's registers | level | -4.4 to +14.7 ps at SS and -15.5 to -5.6 ps at FF (flat timing; +71 to +106 ps at SS in top-route-2) | top-route-4b with part-route-6 |
-| Hold buffers, top | as the hold arithmetic needs | 3,297 after global route (5,521 in top-route-2) | top-route-4b |
-| Top route | no overflow, clean | global route 0 overflow (setup -44.0 ps, hold -4.7 ps on its parasitics); detailed route 0 violations in 51 min; routing, LVS pass at sign-off | top-route-4b |
-| Partition utilization | 52% | 52.9% placed | part-route-6 |
-| Partition cells | about 21,500 planned | 12,318 at synthesis, 13,988 placed | part-gates-synth, part-route-6 |
-| Top cells | about 9,500 planned | 5,911 at synthesis | top-gates-synth |
+| Partition setup, SS | met with the grade's derates | +34.0 ps (sign-off, both modes) | part-route-7 |
+| Partition hold, FF and SS | met | -2.8 ps at FF, 2 scan-input endpoints | part-route-7 |
+| Partition DRC / LVS | clean | 4 router violations at SRAM pins; KLayout deck and LVS pass | part-route-7 |
+| Partition slew, clock slew | 100 ps / 60 ps | pass / pass | part-route-7 |
+| Partition IR drop | 0.5% share of 2% | 0.33% | part-route-7 |
+| Partition power | | 53.05 mW at the workload, 51.69 mW of it in the SRAMs | part-route-7 |
+| Top setup / hold, SS and FF | met | +6.5 ps / +3.0 ps at sign-off; flat: -33.1 ps (140) / -8.8 ps (28) | top-route-7 with part-route-7 |
+| Top power | | 453.5 mW at the workload, 424.4 mW of it in the SRAM macros of the eight partitions | top-route-7 |
+| Top DRC / LVS | clean | router 1 (M6 spacing); KLayout deck and LVS pass | top-route-7 |
+| Top IR drop | 1.5% share of 2% | 2.57% VDD, 2.56% VSS, worst at a hold buffer in the west strip | top-route-7 |
+| Top max transition | 100 ps | 87 pins over at SS (218.7 ps worst) | top-route-7 |
+| Top clock transition | 60 ps | 4 of 2,262 pins over at TT, 114.2 ps worst (u_cmd_sync/settle_count[2]) | top-route-7 |
+| Port skew, top | sign-off's bar (47.6 ps) | 20.4 ps at SS, pass | top-route-7 |
+| Partitions against the top's registers | level | -9.6 to +17.1 ps at SS (flat timing) | top-route-7 with part-route-7 |
+| Clock trunks on their layers | M5-M6 / M6-M7 | 75 wires (137.5 um) off in the partition; 129 wires (278.6 um) off of 5,309.5 um at the top | part-route-7, top-route-7 |
+| Scan | chains of at most 400 flops | 88 chains, 277 to 313 flops; shift simulation passes | part-route-7, top-route-7 |
+| Partition utilization | 52% | 54.4% after routing | part-route-7 |
+| Partition cells | about 21,500 planned | 12,318 at synthesis, 17,142 in the final database as sign-off counts them | part-route-7 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | goals of the locked limits |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20 with this pass's bench; partition 30 of 30 and 20 of 20 | top-route-4b, part-route-6 |
+| Mutants | all killed | partition 100% and 100% in control; top all killed, control too | part-route-7, top-route-7 |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
@@ -149,40 +152,35 @@ a missing or empty view (doc/integration.rst).
 
 Every open sign-off item stands in signoff/pending with its figure. In short:
 
-- Top setup misses by 4.1 ps at sign-off (8 endpoints) and by 42.9 ps in
-  flat timing, all on the key bus from the request register to the
-  partitions of column 3, 570 um away, which keeps only about 4 ps even with
-  the request register level with the partitions' registers (review row
-  DR-22, runs/top-pass-through.rst).
-- Top slew: 81 pins over at SS, 50 of them on the pass-through pin hops
-  (DR-23), and 4 clock pins at up to 94.2 ps at TT on the pair merge of
-  column 3, where one leaf buffer drives registers spread over about 100 um
-  of channel (DR-21). Top IR drop is 2.55% and 2.58%, worst in the
-  west strip; the new grid of runs/top-ir.rst has not been tried with this
-  pass's stage regions.
-- The ECO stage now routes a repaired database: the extraction had been
-  rewriting the wires in the repair's own session, so the router rerouted
-  every net (runs/eco.rst). With the resizer's cells moved by legalization,
-  nets without guides stayed unrouted, so each rerouted net now gets guides
-  and the stage fails on an unrouted net. On part-route-6 the router then
-  converged slowly (1,644 violations after its first pass, 46 after its
-  sixth, the later passes over 15 minutes each), and at the top its guides
-  on M2 to M5 sent the long nets into the channel (43,253 violations at 70%
-  of the first pass). The stage stays off at both levels, and the partition's four router
-  violations at SRAM pins and its 2.8 ps hold miss wait for it.
-- Flat timing also reads -9.5 ps hold at FF on 26 endpoints inside the top,
-  which the top's own sign-off run passes; not traced.
-- The pass-through inputs' port buffers stand in the stage-1 regions, so each
-  pin drives 107 to 242 um of wire alone (review row DR-18).
-- The stage regions of the pass-through changed in this pass (one per strip,
-  over its whole height, dropped after global placement, the inverters held
-  with stage 1). Their review found five faults (DR-21 to DR-25), none fixed
-  yet.
-- The `power_up` run of the bench fails with Verilator's default seed and
-  passes with the seed sign-off uses (`+verilator+seed+1`), before and after
-  this pass's bench changes; not traced.
+- Flat timing misses setup by 33.1 ps on the key bus into column 3. Inside
+  the partition each `lk_data` bit passes its input buffer and five hold
+  buffers (175 ps at SS) before its first register, because the partition's
+  constraints give `lk_*` a minimum input delay of 0, while the key bus
+  reaches even the nearest column far later than that. The partition's
+  minimum input delay for `lk_*` is to be raised to what the top delivers
+  (review row DR-22). Balancing the request register 35 ps ahead of the rest
+  gained only 10 ps at global route (trial top-cts-7a).
+- Flat timing misses hold by 8.8 ps at FF on 28 pass-through inputs, which
+  the top's own run passes (review row DR-25).
+- Top slew: 87 pins over at SS. 46 are on partition scan nets that cross a
+  partition row, 138 um from the north strip to the channel over a partition
+  where no repeater can stand, and 31 on the pass-through inputs' hold buffers
+  in the west strip (review row DR-23).
+- Top clock transition: 4 of 2,262 clock pins over 60 ps at TT, each a
+  register far from the buffer that drives it (review row DR-21).
+- Top IR drop is 2.57% and 2.56% against the top's 1.5% share, worst in the
+  west strip; the grid of runs/top-ir.rst has not been tried with the present
+  stage regions.
+- The top's router left one M6 spacing violation against a partition
+  obstruction at the east end of column 3 (top-route-4b routed clean).
+- The partition's four router violations at SRAM pins and its 2.8 ps hold miss
+  wait for the ECO stage, which stays off. With guides from an incremental
+  global route, its router went from 644 to 460 violations in three passes
+  and was stopped (part-eco-3, runs/eco.rst).
 - The clock-routing report fails: 75 trunk wires (137.5 um) and 52 vias of the
-  partition (part-route-6) are off M5-M6, short escapes near pins and in the
-  small gated trees, none under the M6 band; at the top (top-route-4b)
-  137 wires (386.4 um) and 64 vias are off M6-M7, against 207 wires
-  (776.4 um) in top-route-2.
+  partition are off M5-M6, short escapes near pins and in the small gated
+  trees, none under the M6 band; at the top 129 wires (278.6 um) and 81 vias
+  are off M6-M7.
+- The pass-through inputs' port buffers stand in the stage-1 regions, so each
+  pin drives 107 to 242 um of wire alone (review row DR-18). Review rows DR-21
+  to DR-25 on the stage placement and clock grouping are not fixed.
