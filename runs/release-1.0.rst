@@ -93,7 +93,7 @@ Slack failed only because the pending row for setup had nothing left under it
 (``fail pending/setup/*: nothing fails under the pending row``): the top meets
 setup and hold at sign-off for the first time. Routing failed on the router's
 one violation, for which no row existed. Both rows are corrected in the
-pending list of the commit that carries this record, and ``signoff run --only slack`` with the corrected list passes (36 of 36 items). Because ``signoff-top``
+pending list of the commit that carries this record, and ``signoff run --only slack,routing`` with the corrected list reads slack PASS (36 of 36 items) and routing OPEN, so the top's run is open, not failed, on the release's databases. Because ``signoff-top``
 failed, ``make -k`` did not run ``flat-timing``, which depends on it, and
 flat timing was run by hand on the same sign-off outputs (below).
 

@@ -36,7 +36,8 @@ Release 1.0 is not signed off. Both sign-off runs are open:
   Its run printed `SIGNOFF FAIL: 24 passed; failed: routing, slack; open:
   ir, clocks, electrical, levels`. Slack failed only because the pending row
   for setup had nothing left under it, and routing because the router's one
-  new violation had no row yet; both rows are corrected. It stays open on
+  new violation had no row yet; both rows are corrected, and a rerun of those
+  two groups reads slack PASS and routing OPEN. It stays open on
   slew, clock slew, IR drop, that router violation and the partition's run.
 
 Flat timing of the whole hierarchy still misses setup by 33.1 ps on the key
