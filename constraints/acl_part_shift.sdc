@@ -38,5 +38,9 @@ set inputs [get_ports {lk_valid lk_write lk_data[*] rst_n scan_in[*] scan_en tes
 set outputs [get_ports {cd_hit cd_priority[*] cd_rule[*] cd_parity_error scan_out[*]}]
 set_input_delay {*}$core -max 3000 $inputs
 set_input_delay {*}$core -min 0 $inputs
+# The key bus takes the same wires from the same registers in every mode, so
+# it keeps the functional mode's minimum of 50 ps (see the functional
+# constraints).
+set_input_delay {*}$core -min 50 [get_ports {lk_valid lk_write lk_data[*]}]
 set_output_delay {*}$core -max 3000 $outputs
 set_output_delay {*}$core -min 0 $outputs

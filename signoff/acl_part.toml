@@ -51,6 +51,14 @@ modes = ["func"]
 input_ns = [0.0, 0.476]
 output_ns = [0.0, 0.476]
 
+# The key bus keeps its 50 ps minimum in shift mode, where the rest of the
+# ports have 30% of the shift period outside. This entry comes before "*",
+# since the first entry that matches binds.
+[[timing.port]]
+name = ["lk_valid", "lk_write", "lk_data"]
+modes = ["shift"]
+input_pct = [0.5, 30.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

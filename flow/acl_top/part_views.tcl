@@ -65,6 +65,105 @@ if { $early_stage } {
   puts -nonewline $handle $text
   close $handle
 }
+
+# Derated setup and hold arcs
+# write_timing_model sets the derates aside while it builds the arcs, so its
+# setup and hold values carry the nominal clock insertion and data delay, where
+# the partition's own check and flat timing carry the grade's late derate on
+# the capture clock and the early one on the data (hold), or the reverse
+# (setup). The top derates the view's cell delays but not its checks, so the
+# checks are rewritten here with the grade's derates: each input's worst slack
+# from each edge, with an input delay of 0, no uncertainty and no source
+# latency, gives the check value (hold: -slack; setup: period - slack).
+# The same reading without derates must give the model's own values, which
+# checks the reading; a difference over 1 ps stops the stage.
+proc acl_view_check {port edge min_max} {
+  set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay $min_max \
+               -group_path_count 1 -endpoint_path_count 1]
+  if { ![llength $paths] } {
+    return {}
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc acl_view_checks {ports period} {
+  set values [dict create]
+  foreach port $ports {
+    foreach edge {rise fall} {
+      set hold [acl_view_check $port $edge min]
+      set setup [acl_view_check $port $edge max]
+      if { $hold ne {} } {
+        dict set values $port hold $edge [expr { -$hold }]
+      }
+      if { $setup ne {} } {
+        dict set values $port setup $edge [expr { $period - $setup }]
+      }
+    }
+  }
+  return $values
+}
+set check_ports {}
+foreach port [all_inputs -no_clocks] {
+  lappend check_ports [get_full_name $port]
+}
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+set period [get_property [get_clocks clk] period]
+set derated [acl_view_checks $check_ports $period]
+unset_timing_derate
+set nominal [acl_view_checks $check_ports $period]
+source [file join [file dirname [file normalize $::env(SDC_FILE)]] grade.sdc]
+
+set handle [open $lib_file]
+set text [read $handle]
+close $handle
+set check_pattern {(timing_type : CHECK_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([-0-9.]+)(")}
+set worst_difference 0.0
+set worst_added 0.0
+set rewritten 0
+set checked_pins 0
+foreach port $check_ports {
+  set pin_start [string first "pin(\"$port\")" $text]
+  if { $pin_start < 0 } {
+    utl::error FLW 9125 "Input $port has no pin in $lib_file"
+  }
+  set pin_end [string first "pin(" $text [expr { $pin_start + 4 }]]
+  if { $pin_end < 0 } {
+    set pin_end [string length $text]
+  }
+  set block [string range $text $pin_start [expr { $pin_end - 1 }]]
+  foreach check {hold setup} {
+    set pattern [string map [list CHECK $check] $check_pattern]
+    if { ![regexp $pattern $block -> head model_rise middle model_fall tail] } {
+      if { [dict exists $nominal $port $check] } {
+        utl::error FLW 9126 "$port has $check paths but no $check arc in $lib_file"
+      }
+      continue
+    }
+    incr checked_pins
+    set new {}
+    foreach edge {rise fall} model [list $model_rise $model_fall] {
+      if { ![dict exists $nominal $port $check $edge] || ![dict exists $derated $port $check $edge] } {
+        utl::error FLW 9127 "$port: no $check path from a $edge edge to read against the model's $model"
+      }
+      set difference [expr { abs([dict get $nominal $port $check $edge] - $model) }]
+      set worst_difference [expr { max($worst_difference, $difference) }]
+      if { $difference > 1.0 } {
+        utl::error FLW 9128 "$port $check $edge: model $model ps, nominal reading [format %.3f [dict get $nominal $port $check $edge]] ps"
+      }
+      set value [dict get $derated $port $check $edge]
+      set worst_added [expr { max($worst_added, $value - $model) }]
+      lappend new [format %.5f $value]
+    }
+    set block [regsub $pattern $block "\\1[lindex $new 0]\\3[lindex $new 1]\\5"]
+    incr rewritten
+  }
+  set text [string replace $text $pin_start [expr { $pin_end - 1 }] $block]
+}
+set handle [open $lib_file w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 9129 "Derated checks on $rewritten arcs of $checked_pins: model and nominal reading within [format %.3f $worst_difference] ps, derates add up to [format %.1f $worst_added] ps"
+
 # Insertion delay for the top's clock balancing
 # The view's clock tree path carries neither the grade's derates nor the
 # slope of a driven clock pin, and its mid-range is not the registers' mean,

@@ -49,51 +49,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Blockages along the SRAM edges
-# The route left its last violations at the SRAMs' edges: vias on the first
-# M3 track outside the pin edge, 29 nm from it, whose M2 pads come 15 nm from
-# the macro's M2 obstruction, and M4 jogs along the back edge. The ECO's route
-# takes up every net again, so before it the first tracks along each edge are
-# blocked: M2 and M3 beside the pin edge, where the pins are reached on M4,
-# and M2 to M4 beside the others.
-if { [env_var_exists_and_non_empty ECO_MACRO_EDGE_UM] } {
-  set tech [ord::get_db_tech]
-  set edge [expr { round($::env(ECO_MACRO_EDGE_UM) * [$tech getDbUnitsPerMicron]) }]
-  set edge_blockages 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    set pin_xs {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-        lappend pin_xs [lindex [$iterm getAvgXY] 1]
-      }
-    }
-    if { ![llength $pin_xs] } {
-      continue
-    }
-    set mean [expr { [tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs] }]
-    set pins_west [expr { $mean < ([$box xMin] + [$box xMax]) / 2 }]
-    foreach side {west east} {
-      if { $side eq "west" } {
-        set x1 [expr { [$box xMin] - $edge }]
-        set x2 [$box xMin]
-      } else {
-        set x1 [$box xMax]
-        set x2 [expr { [$box xMax] + $edge }]
-      }
-      set layers [expr { ($side eq "west") == $pins_west ? {M2 M3} : {M2 M3 M4} }]
-      foreach name $layers {
-        odb::dbObstruction_create $block [$tech findLayer $name] $x1 [$box yMin] $x2 [$box yMax]
-        incr edge_blockages
-      }
-    }
-  }
-  utl::info FLW 959 "$edge_blockages routing blockages along the SRAM edges"
-}
-
 # Global route of the whole database, for the router's state and guides. The
 # repairs run inside an incremental global route, which gives each net that
 # they change guides of its own. Box guides over each net's pins on M2 to M5
@@ -239,7 +194,42 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
-detailed_route {*}$route_args
+# The router can stop on a pin without an access point (DRT-1231), on nets
+# that the repair did not touch. Such a pin's net loses its wire too and the
+# route runs again, up to three times.
+proc eco_detailed_route { block route_args } {
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set text [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { ![llength $pins] } {
+      error $message
+    }
+    foreach { - pin } $pins {
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr { $split - 1 }]]
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {"\\" ""} $name]]
+      }
+      if { $inst eq "NULL" } {
+        utl::error FLW 961 "Instance of $pin not found after DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 962 "Route attempt $attempt stopped on $pin without an access point: net [$net getName] routed again"
+    }
+  }
+  utl::error FLW 963 "The ECO route stopped on pins without access points three times"
+}
+eco_detailed_route $block $route_args
 if { ![design_is_routed] } {
   utl::error FLW 956 "Nets left unrouted after the ECO route"
 }
