@@ -119,8 +119,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Routing blockages along the SRAM edges before the ECO's route (part-eco-4,
 # part-route-8) lay over existing wires and cell pins: the route kept over
 # 500 violations for two passes and stopped with DRT-1231 on a pin beside a
-# blockage. The route now keeps the existing wiring as it stands.
-export ECO_APPLY        = 1
+# blockage. Without them, the route of part-route-8's ECO (4 hold buffers,
+# 9 nets) still kept 434 and 422 violations, mostly M1 and M2 spacing, after
+# its first two passes of 15 minutes each, where the routed database had one
+# (part-eco-5). So the routed database is handed on as it is.
+export ECO_APPLY        = 0
 export ECO_CORNERS      = fast
 export ECO_REPAIRS      = hold
 export ECO_CHECK_CORNER = fast
