@@ -18,10 +18,10 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, default=[645.408, 305.64])
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--pad", type=float, default=16.0)
-    parser.add_argument("--strap-pitch", type=float, default=8.0)
-    parser.add_argument("--strap-width", type=float, default=1.6)
-    parser.add_argument("--vdd-strap", type=float, default=4.232, help="west edge of the first VDD M9 strap")
-    parser.add_argument("--vss-strap", type=float, default=1.632, help="west edge of the first VSS M9 strap")
+    parser.add_argument("--strap-pitch", type=float, default=6.0)
+    parser.add_argument("--strap-width", type=float, default=2.0)
+    parser.add_argument("--vdd-strap", type=float, default=4.432, help="west edge of the first VDD M9 strap")
+    parser.add_argument("--vss-strap", type=float, default=1.432, help="west edge of the first VSS M9 strap")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,6 +32,7 @@ def main():
     }
     lines = [
         "# Written by flow/acl_top/bump_sources.py; do not edit",
+        f"# M9 straps {args.strap_width:g} um wide, each rail every {args.strap_pitch:g} um",
         f"# Bumps on a {args.pitch:g} um grid for each rail, {args.pad:g} um pads, fed onto the M9 straps",
         "[power]",
     ]

@@ -33,19 +33,41 @@ floorplan, pin, power and region scripts use as a Tcl dict.
 #
 # Power
 #
-# M7 straps cross every partition and strip about every 10.8 um, at a pitch
-# that divides the column pitch (155.52 / 14 = 11.109 um), so each partition
-# gets the same straps and none straddles a partition edge. M6 is the only
-# horizontal strap layer under M7, and between the rows it must leave room
-# for the west-to-east signals, so its pitch divides the row period (strip or
-# channel plus a partition): one pair lands in the middle of each horizontal
-# strip and of the channel, and the others fall on the partitions, where they
-# are cut away, except as short stubs in the west and east strips that join
-# the M5 straps there to M7. No pair may land in a partition's free M6 band,
-# where nothing would cut it, so the pitch is the finest that misses both
-# bands: 146.88 / 5 = 29.376 um. M8 and M9 straps are 1.6 um wide with each
-# rail every 8 um, so a 16 um bump pad covers two straps of its rail in each
-# direction.
+# M5 straps run every 10.8 um a rail in the strips and the channel, 0.408 um
+# wide (a width of the kit's M5 table). Most of the top's own current is
+# drawn in the north and south strips, beside the pass-through stages, and
+# there each strap carries half a strip's rows to the M6 pair. At 0.12 um the
+# strap and its V2 to V4 stack took about half of the strips' drop, and the
+# wider strap cuts both without a new stack position, so it costs no
+# horizontal track in those strips.
+#
+# The west and east strips have one regular pair each, and their rails end
+# at the partitions, so each side strip gets a second full-height pair. The
+# rail stretch between the regular pair and the extra one is fed from both
+# ends, and the stretch from the extra pair to the partition from one end
+# only, so the extra pair leaves the first stretch twice as long as the
+# second. The M6 stubs of the side strips then join both pairs.
+#
+# M7 straps cross every partition and strip about every 10.4 um, at a pitch
+# that divides the column pitch, so each partition gets the same straps and
+# none straddles a partition edge. The count per column is odd (155.52 / 15 =
+# 10.368 um), so that a pair stands over the middle of each partition, where
+# the drop analysis feeds a partition's whole current into each of its M6
+# strap pins. With an even count that pin carried its current 5.3 um to the
+# nearest M7 strap. M6 is the only horizontal strap layer under M7, and
+# between the rows it must leave room for the west-to-east signals, so its
+# pitch divides the row period (strip or channel plus a partition): one pair
+# lands in the middle of each horizontal strip and of the channel, and the
+# others fall on the partitions, where they are cut away, except as short
+# stubs in the west and east strips that join the M5 straps there to M7. No
+# pair may land in a partition's free M6 band, where nothing would cut it,
+# so the pitch is the finest that misses both bands: 146.88 / 5 = 29.376 um.
+#
+# M8 and M9 carry only supply. For each rail each layer is a sheet of
+# 0.401 x pitch / width ohm/sq in its own direction. The kit allows M8 and
+# M9 at most 2.0 um wide, with 1.0 um of spacing at that width, so straps of
+# 2.0 um with each rail every 6.0 um give 1.2 ohm/sq, against 2.0 for 1.6 um
+# every 8 um. A 16 um bump pad then covers two or three straps of its rail.
 
 import argparse
 import math
@@ -56,7 +78,13 @@ import sys
 MAX_STRIP_UM = 12.0
 FREE_M6_BAND_UM = 20.0
 STRAP_TARGET_PITCH_UM = 10.8
-M8_M9_PITCH_UM = 8.0
+M5_WIDTH_UM = 0.408
+M5_SPACING_UM = 0.072
+M5_PITCH_UM = 10.8
+M5_OFFSET_UM = 2.7
+M8_M9_WIDTH_UM = 2.0
+M8_M9_SPACING_UM = 1.0
+M8_M9_PITCH_UM = 6.0
 
 
 def fail(message):
@@ -200,14 +228,31 @@ def main():
         slots.append([column, "south", x, south_row_y, "MX"])
 
     # Power straps, each layer's pattern repeating with the partitions
+    # Strap offsets count from the core, one grid step inside the die
+    m5_pair = 2 * M5_WIDTH_UM + M5_SPACING_UM
+    m5_first = grid_x + M5_OFFSET_UM - M5_WIDTH_UM / 2
+    west_regular = m5_first + M5_PITCH_UM * math.floor((strip_x - m5_pair - m5_first) / M5_PITCH_UM)
+    east_edge = die_width - strip_x
+    east_regular = m5_first + M5_PITCH_UM * math.ceil((east_edge - m5_first) / M5_PITCH_UM)
+    if west_regular < grid_x or east_regular + m5_pair > die_width - grid_x:
+        fail("a side strip has no regular M5 pair")
+
+    # Extra side-strip pairs, two thirds of the free rail from the regular
+    # pair towards the partition edge
+    west_extra = west_regular + m5_pair + 2 * (strip_x - west_regular - 2 * m5_pair) / 3
+    east_extra = east_edge + (east_regular - east_edge - m5_pair) / 3
+    m5_side_offsets = [west_extra + M5_WIDTH_UM / 2 - grid_x, east_extra + M5_WIDTH_UM / 2 - grid_x]
+
     m6_width, m6_spacing = 0.288, 0.096
     row_period = strip_y + row_pitch
     m6_pitch = m6_strap_pitch(row_period, strip_y, row_pitch, m6_width + m6_spacing / 2)
-    # Strap offsets count from the core, one grid step inside the die
     m6_offset = strip_y / 2 - (m6_width + m6_spacing / 2) - grid_y
-    m7_pitch = column_pitch / round(column_pitch / STRAP_TARGET_PITCH_UM)
+
+    m7_count = 2 * round((column_pitch / STRAP_TARGET_PITCH_UM - 1) / 2) + 1
+    m7_pitch = column_pitch / m7_count
     m7_width, m7_spacing = 0.544, 0.48
-    m7_offset = (strip_x + m7_pitch / 2 - (m7_width + m7_spacing / 2) - grid_x) % m7_pitch
+    # pdngen's offset places the first strap's centre line
+    m7_offset = (strip_x + m7_pitch / 2 - (m7_width + m7_spacing) / 2 - grid_x) % m7_pitch
 
     geometry = {
         "part_name": args.part_name,
@@ -227,6 +272,11 @@ def main():
         "west_strip": [0.0, strip_x],
         "east_strip": [die_width - strip_x, die_width],
         "free_m6_band": FREE_M6_BAND_UM,
+        "m5_width": M5_WIDTH_UM,
+        "m5_spacing": M5_SPACING_UM,
+        "m5_pitch": M5_PITCH_UM,
+        "m5_offset": M5_OFFSET_UM,
+        "m5_side_offsets": m5_side_offsets,
         "m6_pitch": m6_pitch,
         "m6_width": m6_width,
         "m6_spacing": m6_spacing,
@@ -235,6 +285,8 @@ def main():
         "m7_width": m7_width,
         "m7_spacing": m7_spacing,
         "m7_offset": m7_offset,
+        "m8_m9_width": M8_M9_WIDTH_UM,
+        "m8_m9_spacing": M8_M9_SPACING_UM,
         "m8_m9_pitch": M8_M9_PITCH_UM,
     }
 

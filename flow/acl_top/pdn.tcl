@@ -15,18 +15,31 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} \
-  -offset {2.7}
+set m5_width [dict get $::floorplan m5_width]
+set m5_spacing [dict get $::floorplan m5_spacing]
+set m5_pitch [dict get $::floorplan m5_pitch]
+add_pdn_stripe -grid {top} -layer {M5} -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [dict get $::floorplan m5_offset]
+
+# One more full-height pair in each side strip
+foreach offset [dict get $::floorplan m5_side_offsets] {
+  add_pdn_stripe -grid {top} -layer {M5} -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset $offset -number_of_straps 1
+}
+
 add_pdn_stripe -grid {top} -layer {M6} -width [dict get $::floorplan m6_width] \
   -spacing [dict get $::floorplan m6_spacing] -pitch [dict get $::floorplan m6_pitch] \
   -offset [dict get $::floorplan m6_offset]
 add_pdn_stripe -grid {top} -layer {M7} -width [dict get $::floorplan m7_width] \
   -spacing [dict get $::floorplan m7_spacing] -pitch [dict get $::floorplan m7_pitch] \
   -offset [dict get $::floorplan m7_offset]
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} \
-  -pitch [dict get $::floorplan m8_m9_pitch] -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.0} \
-  -pitch [dict get $::floorplan m8_m9_pitch] -offset {2.0}
+set m8_m9_width [dict get $::floorplan m8_m9_width]
+set m8_m9_spacing [dict get $::floorplan m8_m9_spacing]
+set m8_m9_pitch [dict get $::floorplan m8_m9_pitch]
+add_pdn_stripe -grid {top} -layer {M8} -width $m8_m9_width -spacing $m8_m9_spacing \
+  -pitch $m8_m9_pitch -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M9} -width $m8_m9_width -spacing $m8_m9_spacing \
+  -pitch $m8_m9_pitch -offset {2.0}
 
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
