@@ -125,7 +125,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-22
      - The key bus from the request register in the west strip to the partitions of column 3 is about 570 um and takes 687 ps through 14 repeaters (1.21 ps/um) at SS with the derate. With the request register levelled with the partitions' registers the hop keeps about 4 ps, and in top-route-4b it misses by 4.1 ps at sign-off and by 42.9 ps in flat timing.
      - high
-     - Not fixed yet. Either the west group is clocked about 25 ps early, with the reason written in the trunk script (its inputs keep 114.6 ps of setup at SS at sign-off), or the key bus gets a stage before the far columns, which takes the latency from 12 to 13 cycles, within the bound of 17. A trial that balanced the request register's groups 35 ps ahead of the rest (top-cts-7a) gained only 10 ps at global route (-36.6 against -46.9 ps), because the request register's clock gate then missed its enable setup by 19 ps on placement estimates, and it cost 7 ps of hold. The lead alone is not enough. Flat timing of the release (top-route-7 with part-route-7, -33.1 ps) then showed where the key bus loses most: inside the partition each ``lk_data`` bit passes its input buffer and five hold buffers (175 ps at SS) before ``u_slot/stage1_data``, because the partition's constraints give ``lk_*`` a minimum input delay of 0 against its mean clock arrival while ``stage1_data`` is clocked behind a gate and two balancing buffers. At FF the key bus reaches column 0 about 20 ps after the mean arrival and the other columns 92 ps or more after it, so the partition's constraints now give ``lk_*`` a minimum input delay of 50 ps, and the top's hold check at the partition pins holds the key bus to it, short of the views' missing derates (row DR-26). In part-route-8 the tree-stage hold repair took 1,696 buffers instead of 2,182 and sign-off setup rose from +34.0 to +55.9 ps. The shift-mode constraints still give ``lk_*`` a minimum of 0, so shift-mode hold misses on 145 ``lk_data`` endpoints (-46.3 ps at SS); they need the same budget. Flat timing has not been run on the new pair.
+     - Not fixed yet. Either the west group is clocked about 25 ps early, with the reason written in the trunk script (its inputs keep 114.6 ps of setup at SS at sign-off), or the key bus gets a stage before the far columns, which takes the latency from 12 to 13 cycles, within the bound of 17. A trial that balanced the request register's groups 35 ps ahead of the rest (top-cts-7a) gained only 10 ps at global route (-36.6 against -46.9 ps), because the request register's clock gate then missed its enable setup by 19 ps on placement estimates, and it cost 7 ps of hold. The lead alone is not enough. Flat timing of the release (top-route-7 with part-route-7, -33.1 ps) then showed where the key bus loses most: inside the partition each ``lk_data`` bit passes its input buffer and five hold buffers (175 ps at SS) before ``u_slot/stage1_data``, because the partition's constraints give ``lk_*`` a minimum input delay of 0 against its mean clock arrival while ``stage1_data`` is clocked behind a gate and two balancing buffers. At FF the key bus reaches column 0 about 20 ps after the mean arrival and the other columns 92 ps or more after it, so the partition's constraints now give ``lk_*`` a minimum input delay of 50 ps, and the top's hold check at the partition pins holds the key bus to it, with the views' derated checks (row DR-26). In part-route-8 the tree-stage hold repair took 1,696 buffers instead of 2,182 and sign-off setup rose from +34.0 to +55.9 ps. The shift-mode constraints now give ``lk_*`` the same 50 ps (they gave 0, and shift-mode hold missed on 145 ``lk_data`` endpoints by up to 46.3 ps at SS). Flat timing has not been run on the new pair.
      - Sign-off setup at SS, flat timing of the key hop
    * - DR-23
      - Hold repair puts the pass-through inputs' hold buffers at the pin end, in the west strip, before the port buffer, and the stage-2 output inverter is not held with its register (``pt_out[242]``: register at 523.2 um, inverter 16 um away, then two repeaters to the output buffer at the pin). Of the 81 pins over the slew limit in top-route-4b, 36 are on pass-through inputs (worst 160.9 ps at ``hold15716/A`` of ``pt_in[454]``) and 14 on pass-through outputs.
@@ -145,8 +145,8 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-26
      - The partitions' timing views carry no derate (write_timing_model sets the derates aside while it builds the arcs), so the top's hold check at a partition pin is looser than flat timing. For ``scan_in[0]`` at FF the view asks for data 133.8 ps after the partition's clock pin and flat timing for 156.7 ps. With the key bus budget of DR-22 the top would read about +16 to +19 ps at column 0 and add no hold delay, while flat timing misses there by 10 to 16 ps.
      - high
-     - Not fixed. Giving the partitions' clock pins 33 ps of hold uncertainty (and 28.6 ps of setup again, since a pin's uncertainty replaces the clock's) was in the constraints that top-route-8 was built with, but sign-off's sdc check reads a pin's uncertainty for every clock and failed it (``cfg_clk setup: 0.0286 ns``, at least 0.12), so it was taken out again. A margin in the hold repair on the partition pins, or derated views, is the fix to try.
-     - Flat timing at FF on the key hop to column 0 (``g_part[0]``, ``g_part[4]``)
+     - The view step now writes the derated values into the views' setup and hold checks: after write_timing_model it reads each input's worst slack from each edge with the grade's derates and without, checks that the reading without derates equals the model's value (within 0.000 ps on all 316 arcs at each corner), and writes the derated one. At FF the derates add 19.4 to 20.7 ps of hold on ``lk_data`` and 20.3 to 22.3 ps on ``scan_in``, and at SS up to 45.5 ps on a check. The top's constraints keep no uncertainty of their own at the partition pins. Pin uncertainty (33 ps, in the constraints of top-route-8) had failed sign-off's sdc check, which reads a pin's uncertainty for every clock (``cfg_clk setup: 0.0286 ns``).
+     - The view step's own comparison; flat timing at FF on the key hop to column 0 (``g_part[0]``, ``g_part[4]``), not run yet on the new views
    * - DR-27
      - The partition's sign-off configuration kept a minimum input budget of 0 for ``lk_*``, which fails its sdc check once the constraints set 50 ps.
      - high
@@ -165,7 +165,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-30
      - The partition ECO repairs hold with the FF corner alone loaded, so nothing in that session guards setup at SS, and the stage's check only printed its figures.
      - low
-     - The check after the ECO (one corner, SS for the partition, FF for the top) stops the flow on a negative setup or hold slack. In the release the two endpoints repaired at FF have 248 ps and 635 ps of setup at SS.
+     - The check after the ECO (one corner, FF for both levels) stops the flow on a negative setup or hold slack. It read the partition at SS first, but there the ECO's session read ``lk_data[11]`` 18 ps worse than sign-off (-14.3 against +3.7 ps, another reference register again) and stopped a flow that sign-off passes, so it reads the repair's own corner, and SS setup is left to sign-off. In the release the two endpoints repaired at FF have 248 ps and 635 ps of setup at SS.
      - The ECO stage's check
 
 Rows DR-14 to DR-17 were checked against the RTL after it was written, with the runs in their last column.

@@ -173,7 +173,7 @@ Power
 =====
 
 The block has one supply, VDD and VSS, whose pins are the M9 straps of the top's mesh.
-The straps are 1.6 um wide and run north to south over the whole height, and each rail has one every 8 um.
+The straps are 2.0 um wide and run north to south over the whole height, and each rail has one every 6 um.
 The chip feeds them from a bump array with each rail's bumps on a 40 um grid over the block (128 VDD and 136 VSS bumps), each modelled as a 16 um pad feeding the straps under it.
 The static IR drop limit of 2% per rail is shared as 0.5% inside a partition and 1.5% at the top, because the two add.
 

@@ -978,10 +978,11 @@ Power
 Partitions have M1 and M2 rails and M5 and M6 straps, and their M6 straps are the supply pins of the block.
 The M5 straps stand 3.78 um apart, at the offset that keeps them farthest from the SRAMs' pin columns, because a pair over a column takes the pins' V4 access, and under the M6 band their only other way out is M4.
 The top has M8 and M9 meshes and drops vias through M7 onto the partitions' M6 straps.
-The top's own rows in the strips and the channel have M1 and M2 rails, which climb through V2 to V4 stacks onto M5 straps 0.12 um wide, every 10.8 um for each rail.
+The top's own rows in the strips and the channel have M1 and M2 rails, which climb through V2 to V4 stacks onto M5 straps 0.408 um wide, every 10.8 um for each rail.
+The west and east strips have a second full-height M5 pair each, so that every rail of a side strip has a stack within about 3 um.
 The M5 straps join a pair of 0.288 um M6 straps in the middle of each strip and of the channel, and these join M7.
-The 0.544 um M7 straps stand 14 pairs to each partition column, 11.1 um apart.
-M8 and M9 straps are 1.6 um wide, with each rail every 8 um.
+The 0.544 um M7 straps stand 15 pairs to each partition column, 10.4 um apart, so that one pair lies over the middle of every partition.
+M8 and M9 straps are 2.0 um wide, the kit's widest, with each rail every 6 um.
 
 The static IR drop limit of 2% per rail is split between the levels because their drops add.
 A partition may drop 0.5%, measured from its M6 strap pins, and the top 1.5%.
@@ -996,10 +997,9 @@ Cut off at the outline, the last VDD row stood 34 um short of the north strip an
 The grid, not the bump pitch, sets the top's drop.
 Most of the top's own current is drawn in the north and south strips, beside the pass-through stages, and each M5 strap there serves a slice of the strip's rows through its stack, strap and vias.
 Sign-off's drop analysis feeds each partition's whole current into the middle of its M6 strap pins, which is why an M7 pair stands there.
-In top-route-2 this grid dropped 2.48% (VDD) and 2.82% (VSS), and bumps on a 30 um grid took VSS only to 2.66%.
-A grid designed from the strips' current (run record Top IR drop, top-ir-2) reads 1.10% and 1.01% on the same layout, so with the partition's 0.33% and 0.35% the block would drop about 1.4% on each rail.
-It puts M5 straps 0.216 um wide every 5.376 um, 0.416 um M6 pairs in the strips and the channel, 15 M7 pairs to a column so that one lies over the middle of every partition, and 2.0 um M8 and M9 straps every 6 um.
-With the clock trunk and scan-enable trees of the third pass, global route could not clear its overflow in the pass-through stage regions on that grid, with either M5 pitch (run record Third pass), so the top is still built on the grid above and still over its share.
+With 0.12 um M5 straps, one M5 pair in each side strip, 14 M7 pairs to a column and 1.6 um M8 and M9 straps every 8 um, release 1.0 dropped 2.57% (VDD) and 2.56% (VSS), worst in the west strip, where a single 0.12 um strap per rail carried the strip's current to M6.
+The wider M5 straps cut the strap and stack terms of the north and south strips without a new stack position, so those strips lose no horizontal track, and the side strips' second pair shortens their rails.
+Rebuilt into release 1.0's routed top, this grid reads 1.32% and 1.36% in sign-off's drop analysis (run record Sixth pass), so with the partition's 0.33% and 0.35% the block drops about 1.7% on each rail.
 
 
 Scan and test

@@ -197,3 +197,14 @@ it only reports. On part-route-7 it took 15
 hold buffers and its route came down to 4 violations in 49 passes; on
 part-route-8 its route stopped on ``DRT-1231`` at a pin it had not touched, and
 the stage is off again (runs/fifth-pass.rst).
+
+Sixth pass
+----------
+
+Without the blockages along the SRAM edges, the route after part-route-8's
+repair (4 hold buffers, 9 nets) read 434 and then 422 violations, mostly M1
+and M2 metal spacing, after passes of 15 minutes that swept the whole
+partition; without the full global route ahead of the incremental one it
+read the same 434 after its first pass. The stage stays off. Its check now
+reads the repair's own corner (FF), and a DRT-1231 stop makes it take the
+pin's net up too and route again, up to three times (runs/sixth-pass.rst).

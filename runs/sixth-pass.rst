@@ -1,0 +1,163 @@
+Sixth pass: derated partition views, shift budget, ECO route, top grid
+=====================================================================
+
+This pass rebuilds the top on views of part-route-8 that carry the grade's
+derates in their setup and hold checks (review row DR-26), gives the key bus
+its 50 ps minimum in shift mode too, tries the partition ECO again without
+the SRAM-edge blockages, and builds the top with the power grid that the IR
+breakdown of release 1.0 proposed (runs/top-ir.rst). The partition itself
+was not built again: part-route-8's database (flow files of 107eff7, whose
+partition files equal this commit's) is signed off again with the new shift
+constraints.
+
+Derated checks in the partition views
+-------------------------------------
+
+write_timing_model sets the derates aside while it builds a view, so a
+view's setup and hold values carry the nominal clock insertion and data
+delay inside the partition, while flat timing carries the late derate on the
+capture clock and the early one on the data. The top derates a view's cell
+delays (clock to output) but not its checks. The view step now reads every
+input's worst setup and hold slack from each edge after the model is
+written, once with the grade's derates and once without, with an input delay
+of 0, no uncertainty and no source latency, and writes the derated values
+into the view's check arcs. The reading without derates must give the
+model's own value, which stops the step otherwise (it was seen to stop on a
+unit error during development, 142.47 ps read as 1.4e14)::
+
+   [INFO FLW-9129] Derated checks on 316 arcs of 316: model and nominal reading within 0.000 ps, derates add up to 25.9 ps   (fast)
+   [INFO FLW-9129] Derated checks on 316 arcs of 316: model and nominal reading within 0.000 ps, derates add up to 33.0 ps   (typical)
+   [INFO FLW-9129] Derated checks on 316 arcs of 316: model and nominal reading within 0.000 ps, derates add up to 45.5 ps   (slow)
+
+.. list-table:: Added by the derates at FF, by port group (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Hold
+     - Setup
+   * - ``lk_data`` (144)
+     - 19.4 to 20.7
+     - 9.2 to 12.1
+   * - ``lk_valid``, ``lk_write``
+     - 22.0, 20.1
+     - 7.9, 8.2
+   * - ``rst_n``
+     - 21.5
+     - 15.5
+   * - ``scan_in`` (10)
+     - 20.3 to 22.3
+     - 13.4 to 16.2
+   * - ``scan_en``
+     - 22.0
+     - 25.9
+
+The review had measured 23 ps between the view and flat timing on
+``scan_in[0]`` at FF (row DR-26). The top's constraints need no uncertainty
+of their own at the partition pins for this, so sign-off's sdc check is not
+touched. At the top's global route the derated views cost setup on the key
+bus into column 3, where the view's setup value for ``lk_data[89]`` at SS
+moved from -197.8 to -179.1 ps (see the top below).
+
+Shift-mode budget of the key bus
+--------------------------------
+
+The shift constraints give ``lk_valid``, ``lk_write`` and ``lk_data`` the
+same 50 ps minimum as the functional ones, since the key bus runs the same
+wires from the same registers in both modes, and the partition's sign-off
+configuration has an entry for them in shift mode ahead of the entry for all
+ports (0.5% of the shift period, the first entry that matches binds). The
+partition's sign-off run on part-route-8 now misses hold only on
+``scan_in[0]`` (-2.2 ps at FF, in both modes)::
+
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002247 ns (at least 0), scan_in[0] to u_bucket/stage7_records[151]$_DFF_P_/SI; 1 of 6863 endpoints miss
+         fail hold/shift/FF: -0.002247 ns (at least 0), scan_in[0] to u_bucket/stage7_records[151]$_DFF_P_/SI; 1 of 6863 endpoints miss
+
+where the fifth pass had 145 shift-mode misses on ``lk_data`` (-46.3 ps at
+SS).
+
+Partition ECO route
+-------------------
+
+The fifth pass's ECO put routing blockages along the SRAM edges before its
+route. They lay over existing wires and next to cell pins, and its route kept
+over 500 violations and stopped on a pin without access (DRT-1231). Without
+the blockages the route still does not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Violations after each pass
+     - Result
+   * - part-eco-5, on part-route-8
+     - 4 hold buffers at FF, 9 nets rerouted, no blockages, 8 threads
+     - 434, 422 (15 minutes a pass)
+     - stopped in its third pass
+   * - part-eco-6, same
+     - as part-eco-5 without the full global route ahead of the incremental one, 4 threads
+     - 434 (28 minutes)
+     - stopped after its first pass
+
+Both runs report the same mix after the first pass, mostly metal spacing on
+M1 (146) and M2 (266), where the routed database had one violation (an M4
+short) and the router writes no M1 wire. Every pass sweeps the whole
+partition, as a first route's does, whatever the repair changed. The cause
+of the M1 and M2 markers was not found: the router's report is written only
+at the end, and neither run got there. The ECO stage stays off
+(``ECO_APPLY = 0``) and hands the routed database on. The stage keeps a retry
+for DRT-1231 (the pin's net loses its wire and the route runs again, up to
+three times), which neither run reached, and its check after the repair now
+reads the repair's own corner (FF), because at SS the ECO's session read
+``lk_data[11]`` 18 ps worse than sign-off and would stop a flow that
+sign-off passes.
+
+Top power grid
+--------------
+
+The grid follows the four-part proposal of runs/top-ir.rst: M5 straps
+0.408 um wide at the same 10.8 um pitch, a second full-height M5 pair in each
+side strip (west 8.456 to 9.344 um, east 635.576 to 636.464 um), 15 M7 pairs
+per partition column with one over each partition's middle, and M8 and M9
+straps 2.0 um wide every 6.0 um a rail, with the bump feed points of
+signoff/acl_top.power.toml written again by flow/acl_top/bump_sources.py.
+Before the build, it was judged on release 1.0's routed top with its grid
+removed and built again by pdngen, which is no legal layout (new straps cross
+existing signal wires) and serves the drop analysis alone. The same method on
+the unchanged grid gives the release's figures exactly.
+
+.. list-table:: Sign-off's ir check on top-route-7 with its grid rebuilt (mV, VDD / VSS)
+   :header-rows: 1
+
+   * - Region
+     - Release grid
+     - New grid
+   * - West strip
+     - 17.96 / 17.89
+     - 3.50 / 3.92
+   * - East strip
+     - 10.59 / 10.57
+     - 2.50 / 2.49
+   * - South strip
+     - 14.92 / 16.44
+     - 9.24 / 8.06
+   * - North strip
+     - 14.16 / 14.97
+     - 7.92 / 9.50
+   * - Channel
+     - 4.53 / 4.80
+     - 3.72 / 2.95
+   * - Partitions
+     - 17.33 / 15.91
+     - 7.71 / 5.65
+   * - Worst
+     - 2.565% / 2.556%
+     - 1.319% / 1.358%
+
+The new grid takes 34 more of the 243 M5 tracks in each side strip, about
+12 more M5 tracks per 10.8 um elsewhere (9.5% instead of 4.1%), and 14 more
+of 2,430 M7 tracks over a partition column. The north and south strips and
+the channel lose no horizontal track. pdngen built V2, V3 and V4 arrays of
+11, 8 and 7 cuts under the wider straps and extended the side strips' M6
+stubs to the new pairs by itself.
