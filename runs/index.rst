@@ -480,3 +480,63 @@ core's. "Not run" means the run stopped before that stage.
      - 197,263 (die)
      - Fifth pass
 
+   * - part-route-8, signed off again
+     - acl_part, the same database with the key bus's 50 ps minimum in the shift constraints too
+     - whole sign-off run
+     - +55.9 (sign-off, SS)
+     - 0 (sign-off)
+     - -2.2 (FF, scan_in[0], both modes); shift-mode ``lk_data`` passes
+     - 0
+     - 1 (router, M4 short at an SRAM pin)
+     - 20,430
+     - Sixth pass
+   * - part-eco-5
+     - acl_part, ECO on part-route-8 without SRAM-edge blockages: 4 hold buffers at FF, 9 nets
+     - ECO route, stopped in its third pass
+     - not read
+     - not read
+     - -13.5 (ECO session, FF, before repair)
+     - not run
+     - 434, then 422
+     - 20,430
+     - Sixth pass
+   * - part-eco-6
+     - acl_part, as part-eco-5 without the full global route ahead of the incremental one, 4 threads
+     - ECO route, stopped after its first pass
+     - not read
+     - not read
+     - -13.5 (ECO session, FF, before repair)
+     - not run
+     - 434
+     - 20,430
+     - Sixth pass
+   * - top-ir-3
+     - acl_top, top-route-7's routed database with its grid built again as the sixth pass's grid (drop analysis only, no legal layout)
+     - sign-off ir check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 197,263 (die)
+     - Sixth pass (IR 1.32% VDD, 1.36% VSS)
+   * - top-route-9
+     - acl_top on the derated views of part-route-8, release grid
+     - detailed route, stopped in its first pass to give its cores to top-route-10
+     - -26.5 (global route, after repair); -70.3 before repair
+     - -708 (global route)
+     - -5.3 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Sixth pass
+   * - top-route-10
+     - acl_top on the derated views of part-route-8, the sixth pass's grid
+     - detailed route, second pass running when the session ended (7,138 violations after the first)
+     - -26.7 (global route, after repair); -71.0 before repair
+     - -661 (global route)
+     - -11.6 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Sixth pass

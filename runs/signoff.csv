@@ -6,7 +6,7 @@ acl_part,core_area_um2,20429.7
 acl_part,die_area_um2,20995.2
 acl_part,excepted_endpoints,0
 acl_part,exceptions,4
-acl_part,hold_slack_ns,-0.04628
+acl_part,hold_slack_ns,-0.002247
 acl_part,period_ns,0.952
 acl_part,power_mw,53.0514
 acl_part,setup_slack_ns,0.055909

@@ -79,10 +79,11 @@ SS).
 Partition ECO route
 -------------------
 
-The fifth pass's ECO put routing blockages along the SRAM edges before its
-route. They lay over existing wires and next to cell pins, and its route kept
-over 500 violations and stopped on a pin without access (DRT-1231). Without
-the blockages the route still does not converge:
+The fifth pass's ECO on part-route-8 put routing blockages along the SRAM
+edges before its route. They lay over existing wires and next to cell pins,
+and its route kept over 500 violations and stopped on a pin without access
+(DRT-1231). Without the blockages the route does not converge either, as
+part-eco-4 on part-route-7 had shown (581 violations after its first pass):
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +104,12 @@ the blockages the route still does not converge:
 Both runs report the same mix after the first pass, mostly metal spacing on
 M1 (146) and M2 (266), where the routed database had one violation (an M4
 short) and the router writes no M1 wire. Every pass sweeps the whole
-partition, as a first route's does, whatever the repair changed. The cause
-of the M1 and M2 markers was not found: the router's report is written only
-at the end, and neither run got there. The ECO stage stays off
+partition, as a first route's does, whatever the repair changed. The markers do not come from the repair. The same router run on
+part-route-8's routed database with nothing changed (fillers taken out, as
+for the ECO, part-drt-0) read 498 after its first pass (M1 230, M2 266 metal
+spacing, one M4 short), so the router's first pass on any routed database
+of this partition starts from hundreds of violations that it then has to
+repair again. Which shapes the M1 and M2 markers sit on was not read. The ECO stage stays off
 (``ECO_APPLY = 0``) and hands the routed database on. The stage keeps a retry
 for DRT-1231 (the pin's net loses its wire and the route runs again, up to
 three times), which neither run reached, and its check after the repair now
@@ -161,3 +165,111 @@ of 2,430 M7 tracks over a partition column. The north and south strips and
 the channel lose no horizontal track. pdngen built V2, V3 and V4 arrays of
 11, 8 and 7 cuts under the wider straps and extended the side strips' M6
 stubs to the new pairs by itself.
+
+Top on the derated views
+------------------------
+
+Both tops below were built from synthesis on the derated views of
+part-route-8, in one checkout each, on 7 threads. top-route-9 has the
+release's grid and top-route-10 the new one.
+
+.. list-table:: Global route, SS, before and after the stage's repair
+   :header-rows: 1
+
+   * - Run
+     - Setup before (ps)
+     - Hold before (ps)
+     - Setup after (ps)
+     - TNS after (ps)
+     - Hold after (ps)
+     - Hold buffers
+     - Slew repair
+     - Overflow
+   * - top-route-8 (fifth pass, views without derates)
+     - -54.8
+     - 
+     - -11.9
+     - -157
+     - -3.8
+     - 3,203
+     - 
+     - 0
+   * - top-route-9 (release grid)
+     - -70.3
+     - -112.6
+     - -26.5
+     - -708
+     - -5.3
+     - 3,147
+     - 940 buffers on 582 nets
+     - 0
+   * - top-route-10 (new grid)
+     - -71.0
+     - -112.8
+     - -26.7
+     - -661
+     - -11.6
+     - 3,237
+     - 998 buffers on 640 nets
+     - 0
+
+The grid costs nothing measurable at global route: M5 use rises from 6.7%
+to 7.3% and M7 from 2.5% to 2.6%, with no overflow. The derated views cost
+about 15 ps of setup on the key bus into column 3 against top-route-8, where
+the view's setup value for ``lk_data[89]`` at SS moved from -197.8 to
+-179.1 ps. The worst path of top-route-9 before repair shows where the rest
+goes::
+
+   u_request/lk_data[89]$_DFF_P_/CLK   631.59   (clock arrival, SS)
+   g_part[7].u_part/lk_data[89]       1413.94   (data arrival, 16 repeaters over about 550 um)
+   g_part[7].u_part/clk                234.82   (plus one period)
+   library setup time                 -178.69
+   slack                               -77.03
+
+The request register is clocked behind its clock gate and four levels of
+its own tree, at 631.6 ps, while column 3's partitions get their clock at
+234.8 ps and their registers' mean about 294 ps later, at 529 ps. The key bus
+so starts about 100 ps after the partitions' registers, the same gap that
+review row DR-22 describes; the request register's tree is not changed in
+this pass.
+
+Detailed route of top-route-10
+------------------------------
+
+The router's first pass on the new grid took 12 h 48 min of CPU time
+(1 h 58 min on 7 threads) and ended at 7,138 violations. The fifth pass's
+flow had already made this pass far slower than the release's, and the grid
+adds to it:
+
+.. list-table:: First pass of the top's detailed route
+   :header-rows: 1
+
+   * - Run
+     - CPU time
+     - Violations
+     - M3 shorts
+     - V3 cut spacing
+   * - top-route-7 (release)
+     - 4 h 07 min
+     - 5,485
+     - 131
+     - 148
+   * - top-route-8 (fifth pass, release grid)
+     - 10 h 07 min
+     - 5,295
+     - 111
+     - 123
+   * - top-route-10 (new grid)
+     - 12 h 48 min
+     - 7,138
+     - 952
+     - 230
+
+The grid's share is mostly M3: under each 0.408 um M5 strap pdngen puts a
+V2 to V4 stack on every rail, whose M3 pads cover about 11 M3 tracks instead
+of 3, and the M3 shorts rose from 111 to 952. What made the fifth pass's
+first pass two and a half times slower than the release's was not found; its
+changes at the top were the rule for the 148 nets over a partition (triple
+M7 spacing and BUFx16f drivers) and the clock outlier moves. The second pass
+was still running when this record was written, and the top has no routed
+database of this pass.

@@ -116,7 +116,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The check after the ECO reads the same FF corner. At SS this session read
 # lk_data[11] 18 ps worse than sign-off (-14.3 against +3.7, part-route-8),
 # another reference register again, and stopped a flow that sign-off passes.
-# Routing blockages along the SRAM edges before the ECO's route (part-eco-4,
+# Routing blockages along the SRAM edges before the ECO's route (the ECO of
 # part-route-8) lay over existing wires and cell pins: the route kept over
 # 500 violations for two passes and stopped with DRT-1231 on a pin beside a
 # blockage. Without them, the route of part-route-8's ECO (4 hold buffers,

@@ -28,15 +28,18 @@ The records and documents that describe it are in the commit that carries this
 README.
 
 Since the release, the partition has a minimum input delay of 50 ps on `lk_*`
-and the top a rule for the nets over a partition and moves for clock sinks
-far from their driver (runs/fifth-pass.rst, built from the flow files of commit
-107eff7, which also gave the partitions' clock pins more hold uncertainty at the
-top; sign-off's sdc check rejected that, and it is out again). The partition of that flow (part-route-8) gains 21.9 ps
-of setup at sign-off (+55.9 ps) and ends with one router violation, but misses
-hold in shift mode on `lk_data` (-46.3 ps at SS), whose shift constraints still
-give a minimum of 0; its slack figures are in runs/signoff.csv. The top of that
-flow reached global route at -11.9 ps of setup (-46.9 ps in the release) and
-has not been signed off. The table below is the release's.
+in both modes, and the top a rule for the nets over a partition, moves for
+clock sinks far from their driver (runs/fifth-pass.rst), partition views whose
+setup and hold checks carry the grade's derates, and a new power grid
+(runs/sixth-pass.rst). The partition of that flow, part-route-8 (built from the
+flow files of commit 107eff7, whose partition files equal this commit's),
+signed off again with this commit's constraints, ends `SIGNOFF OPEN` with
++55.9 ps of setup, a 2.2 ps hold miss on `scan_in[0]` at FF and one router
+violation at an SRAM pin. The new grid reads 1.32% and 1.36% in sign-off's
+drop analysis when it is built into the release's routed top. The top of this
+flow reached global route at -26.7 ps of setup with no overflow, and its
+detailed route had not finished when this commit was made. The table below
+is still the release's.
 
 Release 1.0 is not signed off. Both sign-off runs are open:
 
@@ -167,11 +170,11 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
 - Flat timing misses setup by 33.1 ps on the key bus into column 3 in the
   release. Inside the partition each `lk_data` bit passed its input buffer and
   five hold buffers (175 ps at SS), because the partition's constraints gave
-  `lk_*` a minimum input delay of 0 (review row DR-22). The flow now gives
-  them 50 ps, which part-route-8 meets in the functional mode, but the shift
-  constraints and the sign-off configuration's shift entry still hold every
-  input to 0, so shift-mode hold misses on 145 `lk_data` endpoints. Flat
-  timing has not been run on the new pair.
+  `lk_*` a minimum input delay of 0 (review row DR-22). The constraints now
+  give them 50 ps in both modes, which part-route-8 meets. At the top the key
+  bus still leaves the request register about 100 ps after the partitions'
+  registers are clocked (top-route-9 at global route). Flat timing has not
+  been run on the new pair.
 - Flat timing misses hold by 8.8 ps at FF on 28 pass-through inputs, which
   the top's own run passes (review row DR-25).
 - Top slew: 87 pins over at SS in the release. 46 are on partition scan nets
@@ -184,19 +187,23 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
   release, each a register far from the buffer that drives it (review row
   DR-21). The flow now moves such sinks to a sibling buffer or a copy of
   their driver placed half-way (DR-29), not yet signed off.
-- Top IR drop is 2.57% and 2.56% against the top's 1.5% share, worst in the
-  west strip, whose rows drain through one 0.12 um M5 strap a rail. A grid
-  with wider M5 straps, one more M5 pair in each side strip, 15 M7 pairs per
-  column and wider M8 and M9 reads about 1.2% in a model of the check
-  (runs/top-ir.rst); it has not been built.
+- Top IR drop is 2.57% and 2.56% in the release against the top's 1.5%
+  share, worst in the west strip, whose rows drain through one 0.12 um M5
+  strap a rail. The flow now builds a grid with 0.408 um M5 straps, one more
+  M5 pair in each side strip, 15 M7 pairs per column and 2.0 um M8 and M9,
+  which reads 1.32% and 1.36% built into the release's routed top
+  (runs/sixth-pass.rst). No top has been routed on it yet; its router's first
+  pass took 12 h 48 min of CPU time and ended at 7,138 violations, 952 of
+  them M3 shorts, against 111 on the old grid.
 - The top's router left one M6 spacing violation against a partition
   obstruction at the east end of column 3 (top-route-4b routed clean).
 - The partition's router violations at SRAM pins (four in the release, one in
   part-route-8) and its hold miss on `scan_in[0]` (2.2 ps at FF) wait for the
-  ECO stage. It now repairs hold with the FF corner alone loaded, as sign-off
-  reads it, but its route takes up every net again, and in part-route-8 it
-  stopped on DRT-1231 at a pin it had not touched, so it stays off
-  (runs/fifth-pass.rst).
+  ECO stage. It repairs hold with the FF corner alone loaded, as sign-off
+  reads it, but the router's first pass on the routed partition reads about
+  500 violations, mostly M1 and M2 spacing, even with nothing changed, and
+  did not converge in two passes, so the stage stays off
+  (runs/sixth-pass.rst).
 - The clock-routing report fails: 75 trunk wires (137.5 um) and 52 vias of the
   partition are off M5-M6, short escapes near pins and in the small gated
   trees, none under the M6 band; at the top 129 wires (278.6 um) and 81 vias
