@@ -205,6 +205,11 @@ Without the blockages along the SRAM edges, the route after part-route-8's
 repair (4 hold buffers, 9 nets) read 434 and then 422 violations, mostly M1
 and M2 metal spacing, after passes of 15 minutes that swept the whole
 partition; without the full global route ahead of the incremental one it
-read the same 434 after its first pass. The stage stays off. Its check now
-reads the repair's own corner (FF), and a DRT-1231 stop makes it take the
-pin's net up too and route again, up to three times (runs/sixth-pass.rst).
+read the same 434 after its first pass. The router alone on the unchanged
+routed partition read 498, all on nets of the tree's non-default rule, whose
+pin escapes break its double spacing once read back. The stage now takes
+those rules off before its route, which then read 21 after its first pass
+and 8 after its seventh (part-eco-7). It stays off until a whole run ends
+with a clean route. Its check reads the repair's own corner (FF), and a
+DRT-1231 stop makes it take the pin's net up too and route again, up to
+three times (runs/sixth-pass.rst).

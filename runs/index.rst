@@ -532,11 +532,21 @@ core's. "Not run" means the run stopped before that stage.
      - Sixth pass
    * - top-route-10
      - acl_top on the derated views of part-route-8, the sixth pass's grid
-     - detailed route, second pass running when the session ended (7,138 violations after the first)
+     - detailed route, stopped in its second pass (7,138 violations after the first, 5,920 at a tenth of the second) once the partition's ECO worked, since the top is built again on the ECO's views
      - -26.7 (global route, after repair); -71.0 before repair
      - -661 (global route)
      - -11.6 (global route)
      - 0
      - not run
      - 197,263 (die)
+     - Sixth pass
+   * - part-drt-0
+     - acl_part, the router alone on part-route-8's routed database, nothing changed
+     - detailed route, two passes
+     - not read
+     - not read
+     - not read
+     - not run
+     - 498, then 498 (all on nets of the tree's non-default rule)
+     - 20,430
      - Sixth pass

@@ -106,10 +106,25 @@ M1 (146) and M2 (266), where the routed database had one violation (an M4
 short) and the router writes no M1 wire. Every pass sweeps the whole
 partition, as a first route's does, whatever the repair changed. The markers do not come from the repair. The same router run on
 part-route-8's routed database with nothing changed (fillers taken out, as
-for the ECO, part-drt-0) read 498 after its first pass (M1 230, M2 266 metal
-spacing, one M4 short), so the router's first pass on any routed database
-of this partition starts from hundreds of violations that it then has to
-repair again. Which shapes the M1 and M2 markers sit on was not read. The ECO stage stays off
+for the ECO, part-drt-0) read 498 after its first pass and again after its
+second (M1 230, M2 266 metal spacing, one M4 short). Its report puts every
+spacing marker on a net of the tree's non-default rule (double spacing),
+mostly the root nets of the gated trees against VSS::
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:clknet_0_u_range\/g_boundary\[32\].boundary_clk
+       bbox = (33.7180, 25.9290) - (33.7550, 25.9560) on Layer M2
+
+   12 net:clknet_0_u_slot\/stage7_clk
+   11 net:clknet_0_u_slot\/stage2_clk
+    8 net:clknet_0_u_slot\/stage4_clk
+
+Read back from the database, these nets' pin escapes on M1 and M2 break
+their rule's spacing to the rails, which the first route had let stand.
+Sign-off's rules are the kit's, so the ECO now takes the rules off all 187
+such nets before its route. With that, the route after part-route-8's repair
+(part-eco-7, 4 hold buffers, 8 threads) read 21 violations after its first
+pass of about 8 minutes and 9 after its second. The ECO stage stays off
 (``ECO_APPLY = 0``) and hands the routed database on. The stage keeps a retry
 for DRT-1231 (the pin's net loses its wire and the route runs again, up to
 three times), which neither run reached, and its check after the repair now

@@ -122,7 +122,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # blockage. Without them, the route of part-route-8's ECO (4 hold buffers,
 # 9 nets) still kept 434 and 422 violations, mostly M1 and M2 spacing, after
 # its first two passes of 15 minutes each, where the routed database had one
-# (part-eco-5). So the routed database is handed on as it is.
+# (part-eco-5). The same route of the unchanged database read 498, every
+# one on a net of the tree's non-default rule, whose pin escapes break that
+# rule's spacing to the rails once read back (part-drt-0). With the rules
+# taken off before the route, it read 21 after its first pass and 8 after
+# its seventh (part-eco-7), where the routed database has one. The stage
+# stays off until a whole ECO run ends with the route clean.
 export ECO_APPLY        = 0
 export ECO_CORNERS      = fast
 export ECO_REPAIRS      = hold

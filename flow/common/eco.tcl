@@ -190,6 +190,21 @@ if { [dict size $reroute] == 0 } {
   exit
 }
 
+# Non-default rules off
+# The tree's nets keep the double spacing of their rule in the routed wires,
+# but read back, their pin escapes on M1 and M2 break that spacing to the
+# rails, and the router started from 498 violations on the unchanged
+# partition (part-drt-0). Sign-off's rules are the kit's, so the rules are
+# taken off before the route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
