@@ -482,7 +482,7 @@ core's. "Not run" means the run stopped before that stage.
 
    * - part-route-8, signed off again
      - acl_part, the same database with the key bus's 50 ps minimum in the shift constraints too
-     - whole sign-off run
+     - whole sign-off run, ``SIGNOFF OPEN`` (27 passed; open: routing, slack)
      - +55.9 (sign-off, SS)
      - 0 (sign-off)
      - -2.2 (FF, scan_in[0], both modes); shift-mode ``lk_data`` passes

@@ -67,7 +67,11 @@ wires from the same registers in both modes, and the partition's sign-off
 configuration has an entry for them in shift mode ahead of the entry for all
 ports (0.5% of the shift period, the first entry that matches binds). The
 partition's sign-off run on part-route-8 now misses hold only on
-``scan_in[0]`` (-2.2 ps at FF, in both modes)::
+``scan_in[0]`` (-2.2 ps at FF, in both modes). The first run also failed
+its record, whose hold figure was the fifth pass's, and after the figures
+were written again (``--only slack --record``) a second whole run read
+``SIGNOFF OPEN acl_part (not signed off): 27 passed; open: routing,
+slack``::
 
    OPEN  slack        34 of 36 items passed
          fail hold/func/FF: -0.002247 ns (at least 0), scan_in[0] to u_bucket/stage7_records[151]$_DFF_P_/SI; 1 of 6863 endpoints miss

@@ -200,10 +200,11 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
 - The partition's router violations at SRAM pins (four in the release, one in
   part-route-8) and its hold miss on `scan_in[0]` (2.2 ps at FF) wait for the
   ECO stage. It repairs hold with the FF corner alone loaded, as sign-off
-  reads it, but the router's first pass on the routed partition reads about
-  500 violations, mostly M1 and M2 spacing, even with nothing changed, and
-  did not converge in two passes, so the stage stays off
-  (runs/sixth-pass.rst).
+  reads it. The router's first pass on the routed partition read about 500
+  violations even with nothing changed, all on nets of the tree's
+  non-default rule; with those rules taken off before the route it reads 21
+  after its first pass, but it has not yet ended clean, so the stage stays
+  off (runs/sixth-pass.rst).
 - The clock-routing report fails: 75 trunk wires (137.5 um) and 52 vias of the
   partition are off M5-M6, short escapes near pins and in the small gated
   trees, none under the M6 band; at the top 129 wires (278.6 um) and 81 vias
