@@ -550,3 +550,13 @@ core's. "Not run" means the run stopped before that stage.
      - 498, then 498 (all on nets of the tree's non-default rule)
      - 20,430
      - Sixth pass
+   * - part-drt-1
+     - acl_top, top-route-10's global-route database with the rule for nets over a partition taken off, router alone
+     - detailed route, stopped at a fifth of the first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,302 at a fifth of the first pass (top-route-10: 1,306), in half the time
+     - 197,263 (die)
+     - Sixth pass

@@ -289,6 +289,38 @@ V2 to V4 stack on every rail, whose M3 pads cover about 11 M3 tracks instead
 of 3, and the M3 shorts rose from 111 to 952. What made the fifth pass's
 first pass two and a half times slower than the release's was not found; its
 changes at the top were the rule for the 148 nets over a partition (triple
-M7 spacing and BUFx16f drivers) and the clock outlier moves. The second pass
-was still running when this record was written, and the top has no routed
-database of this pass.
+M7 spacing and BUFx16f drivers) and the clock outlier moves. The second pass was
+stopped at a tenth (5,920 violations) once the partition's ECO route worked
+(see Partition ECO route above), since a partition with the ECO gives the
+top new views; the top has no routed database of this pass.
+
+A probe took the rule for the nets over a partition (``acl_cross``, triple
+M7 spacing) off the 165 nets that carry it in top-route-10's global-route
+database and ran the router's first pass again on 7 threads beside the
+partition's ECO (part-drt-1, stopped at three tenths of the pass: 2,040 violations at 11:45, against 2,044 at 20:25 with the rule):
+
+.. list-table:: First pass of the top's route, elapsed time to each tenth
+   :header-rows: 1
+
+   * - Run
+     - 10%
+     - 20%
+     - Violations at 20%
+   * - top-route-7 (release grid, no rule)
+     - 3:01
+     - 5:41
+     - 1,057
+   * - top-route-10 (new grid, rule on)
+     - 7:23
+     - 15:46
+     - 1,306
+   * - part-drt-1 (new grid, rule off)
+     - 3:41
+     - 7:59
+     - 1,302
+
+The rule doubles the router's time at the same violation counts. Without
+it the new grid is still about 40% slower than the release's to the same
+mark, though other runs shared the machine in both cases. The rule stays in
+the flow until its slew benefit (DR-28) is weighed against that, which no
+run has done yet.

@@ -194,7 +194,10 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
   which reads 1.32% and 1.36% built into the release's routed top
   (runs/sixth-pass.rst). No top has been routed on it yet; its router's first
   pass took 12 h 48 min of CPU time and ended at 7,138 violations, 952 of
-  them M3 shorts, against 111 on the old grid.
+  them M3 shorts, against 111 on the old grid. The rule for the nets over a
+  partition (triple M7 spacing, review row DR-28) doubles the top's routing
+  time: without it the first pass reached the same violation counts in half
+  the time.
 - The top's router left one M6 spacing violation against a partition
   obstruction at the east end of column 3 (top-route-4b routed clean).
 - The partition's router violations at SRAM pins (four in the release, one in
