@@ -209,7 +209,8 @@ read the same 434 after its first pass. The router alone on the unchanged
 routed partition read 498, all on nets of the tree's non-default rule, whose
 pin escapes break its double spacing once read back. The stage now takes
 those rules off before its route, which then read 21 after its first pass
-and 8 after its seventh (part-eco-7). It stays off until a whole run ends
-with a clean route. Its check reads the repair's own corner (FF), and a
+and ended with 5 (part-eco-7), four on the routed database's violation net,
+whose box guides let it cross bank 2 on M4. It stays off until a whole run
+ends with a clean route. Its check reads the repair's own corner (FF), and a
 DRT-1231 stop makes it take the pin's net up too and route again, up to
 three times (runs/sixth-pass.rst).

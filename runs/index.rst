@@ -552,11 +552,21 @@ core's. "Not run" means the run stopped before that stage.
      - Sixth pass
    * - part-drt-1
      - acl_top, top-route-10's global-route database with the rule for nets over a partition taken off, router alone
-     - detailed route, stopped at a fifth of the first pass
+     - detailed route, stopped at three tenths of the first pass
      - not read
      - not read
      - not read
      - 0
-     - 1,302 at a fifth of the first pass (top-route-10: 1,306), in half the time
+     - 2,040 at three tenths of the first pass (top-route-10: 2,044), in 11:45 against 20:25
      - 197,263 (die)
+     - Sixth pass
+   * - part-eco-7
+     - acl_part, ECO on part-route-8 with the tree's non-default rules taken off before the route: 4 hold buffers at FF, 9 nets
+     - ECO route, 64 passes (66 minutes on shared cores)
+     - +209.2 (ECO session, FF, after)
+     - 0
+     - -1.1 (ECO session, FF, after; -13.5 before)
+     - not run
+     - 21 after the first pass, 5 at the end (4 on the rerouted violation net over bank 2)
+     - 20,430
      - Sixth pass

@@ -1,5 +1,5 @@
 Sixth pass: derated partition views, shift budget, ECO route, top grid
-=====================================================================
+======================================================================
 
 This pass rebuilds the top on views of part-route-8 that carry the grade's
 derates in their setup and hold checks (review row DR-26), gives the key bus
@@ -128,7 +128,29 @@ their rule's spacing to the rails, which the first route had let stand.
 Sign-off's rules are the kit's, so the ECO now takes the rules off all 187
 such nets before its route. With that, the route after part-route-8's repair
 (part-eco-7, 4 hold buffers, 8 threads) read 21 violations after its first
-pass of about 8 minutes and 9 after its second. The ECO stage stays off
+pass of about 8 minutes and 9 after its second, and ended after 64 passes
+(66 minutes beside other runs) with 5::
+
+   violation type: Short
+       srcs: net:stage5_record\[117\] inst:u_bucket/g_lane\[2\].u_bank/u_macro
+       bbox = (87.2050, 121.1040) - (89.6510, 121.1280) on Layer M4
+   violation type: Short
+       srcs: net:stage5_record\[117\] net:VDD
+       bbox = (92.9170, 121.4880) - (99.6160, 121.5120) on Layer M4
+   violation type: Metal Spacing
+       srcs: net:stage5_record\[126\] inst:u_bucket/g_lane\[2\].u_bank/u_macro
+       bbox = (99.6640, 125.6940) - (99.6790, 125.7120) on Layer M2
+
+Four of the five are on ``stage5_record[117]``, the net of the routed
+database's one violation, which the ECO routes again inside box guides over
+its pins on M2 to M5. The box reaches over bank 2, and the router ran the
+net on M4 across the macro, into its obstruction and the rails. The hold
+repair itself routed clean, and the ECO session read hold at -1.1 ps and
+setup at +209.2 ps at FF afterwards, against -13.5 ps before (this session
+reads about 11 ps worse than sign-off on these ports). The box guides were a
+way round GRT-0183 when that net lost its wire ahead of the incremental
+global route; with the non-default rules now off, the net's own global
+route may serve again. The stage stays off until that is tried. The ECO stage stays off
 (``ECO_APPLY = 0``) and hands the routed database on. The stage keeps a retry
 for DRT-1231 (the pin's net loses its wire and the route runs again, up to
 three times), which neither run reached, and its check after the repair now

@@ -125,9 +125,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # (part-eco-5). The same route of the unchanged database read 498, every
 # one on a net of the tree's non-default rule, whose pin escapes break that
 # rule's spacing to the rails once read back (part-drt-0). With the rules
-# taken off before the route, it read 21 after its first pass and 8 after
-# its seventh (part-eco-7), where the routed database has one. The stage
-# stays off until a whole ECO run ends with the route clean.
+# taken off before the route, it read 21 after its first pass and ended
+# with 5 (part-eco-7), four of them on the routed database's one violation
+# net, whose box guides let it run on M4 over bank 2. The stage stays off
+# until a whole ECO run ends with the route clean.
 export ECO_APPLY        = 0
 export ECO_CORNERS      = fast
 export ECO_REPAIRS      = hold

@@ -205,9 +205,10 @@ Every open sign-off item stands in signoff/pending with its figure. In short:
   ECO stage. It repairs hold with the FF corner alone loaded, as sign-off
   reads it. The router's first pass on the routed partition read about 500
   violations even with nothing changed, all on nets of the tree's
-  non-default rule; with those rules taken off before the route it reads 21
-  after its first pass, but it has not yet ended clean, so the stage stays
-  off (runs/sixth-pass.rst).
+  non-default rule. With those rules taken off before the route it read 21
+  after its first pass and ended with 5, four on the one net it routes again
+  from the database's own violation, whose box guides let it cross an SRAM
+  on M4, so the stage stays off (runs/sixth-pass.rst).
 - The clock-routing report fails: 75 trunk wires (137.5 um) and 52 vias of the
   partition are off M5-M6, short escapes near pins and in the small gated
   trees, none under the M6 band; at the top 129 wires (278.6 um) and 81 vias
