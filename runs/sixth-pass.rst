@@ -1,14 +1,14 @@
 Sixth pass: derated partition views, shift budget, ECO route, top grid
 ======================================================================
 
-This pass rebuilds the top on views of part-route-8 that carry the grade's
-derates in their setup and hold checks (review row DR-26), gives the key bus
-its 50 ps minimum in shift mode too, tries the partition ECO again without
-the SRAM-edge blockages, and builds the top with the power grid that the IR
-breakdown of release 1.0 proposed (runs/top-ir.rst). The partition itself
-was not built again: part-route-8's database (flow files of 107eff7, whose
-partition files equal this commit's) is signed off again with the new shift
-constraints.
+This pass builds the top again, as far as its detailed route, on views of
+part-route-8 that carry the grade's derates in their setup and hold checks
+(review row DR-26), with the power grid that the IR breakdown of release 1.0
+proposed (runs/top-ir.rst). It also gives the key bus its 50 ps minimum in
+shift mode, and finds why the partition ECO's route did not converge. The
+partition itself was not built again: part-route-8's database (flow files of
+107eff7, which equal this pass's up to the route, and the ECO is off in
+both) is signed off again with the new shift constraints.
 
 Derated checks in the partition views
 -------------------------------------
@@ -346,3 +346,15 @@ it the new grid is still about 40% slower than the release's to the same
 mark, though other runs shared the machine in both cases. The rule stays in
 the flow until its slew benefit (DR-28) is weighed against that, which no
 run has done yet.
+
+Not run
+-------
+
+* No top of this pass was routed, so the top has no sign-off run, no flat
+  timing and no check of the new grid's shapes (the 0.408 um M5 straps and
+  their via arrays, 2.0 um M8 and M9 at 1.0 um spacing) against the DRC deck.
+  Its pending rows keep release 1.0's figures, apart from IR.
+* The partition's ECO result (part-eco-7) was not signed off, and the stage
+  is off, so the partition's final database is part-route-8's.
+* The request register's late clock at the top (about 100 ps after the
+  partitions' registers at SS) was read, not changed.
