@@ -214,3 +214,11 @@ whose box guides let it cross bank 2 on M4. It stays off until a whole run
 ends with a clean route. Its check reads the repair's own corner (FF), and a
 DRT-1231 stop makes it take the pin's net up too and route again, up to
 three times (runs/sixth-pass.rst).
+
+The routed database's violation nets now lose their wires inside the
+incremental global route, as the repaired nets do, and get guides from it
+instead of box guides over their pins. The tree's non-default rules come
+off ahead of that global route. This version of the stage has not run yet,
+and it stays off. The partition rebuilt at commit a7651dd on a new build
+machine came out with part-route-8's one violation on the same net, so the
+next ECO trial starts from the same case.

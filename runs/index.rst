@@ -570,3 +570,13 @@ core's. "Not run" means the run stopped before that stage.
      - 21 after the first pass, 5 at the end (4 on the rerouted violation net over bank 2)
      - 20,430
      - Sixth pass
+   * - part-route-8, rebuilt
+     - acl_part rebuilt from synthesis to GDS at commit a7651dd on a new build machine with empty build folders, 8 threads
+     - GDS (sign-off not run)
+     - +50.8 (flow's final report)
+     - 0
+     - not read
+     - not run
+     - 1, the same M4 short of ``stage5_record[117]`` at bank 2 as part-route-8
+     - 20,430
+     - Sixth pass

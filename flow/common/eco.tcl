@@ -54,10 +54,10 @@ remove_fillers
 # they change guides of its own. Box guides over each net's pins on M2 to M5
 # crowded those layers instead, and the router took six passes of over 15
 # minutes each and still had 46 violations (part-eco-2).
-# The nets of the route's own last violations are routed again too. They
-# keep their wires through this global route, which leaves routed nets alone
-# and stopped in maze routing (GRT-0183) on a net at an SRAM pin when its wire
-# was taken off first; they get guides over their pins' box instead.
+# The nets of the route's own last violations are routed again too, with
+# guides of their own from the incremental global route like the repaired
+# nets. Box guides over their pins reached over an SRAM, and the router ran
+# such a net on M4 across the macro (part-eco-7).
 set reroute [dict create]
 set marker_nets 0
 set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
@@ -77,7 +77,22 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-set marker_list [dict values $reroute]
+
+# Non-default rules off
+# The tree's nets keep the double spacing of their rule in the routed wires,
+# but read back, their pin escapes on M1 and M2 break that spacing to the
+# rails, and the router started from 498 violations on the unchanged
+# partition (part-drt-0). Sign-off's rules are the kit's, so the rules are
+# taken off before the global route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
+
 source_env_var_if_exists FASTROUTE_TCL
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -136,9 +151,6 @@ foreach inst $changed {
 # The changed nets lose their wires, and the incremental global route gives
 # them their guides.
 foreach net [dict values $reroute] {
-  if { $net in $marker_list } {
-    continue
-  }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
@@ -146,37 +158,6 @@ foreach net [dict values $reroute] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Box guides for the violations' nets, on the lower signal layers
-set tech [ord::get_db_tech]
-set guide_layers [lmap name {M2 M3 M4 M5} { $tech findLayer $name }]
-set margin [expr { 2 * [$tech getDbUnitsPerMicron] }]
-foreach net $marker_list {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-  }
-  set rect [odb::Rect]
-  $rect init [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
-    [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]
-  $net clearGuides
-  foreach layer $guide_layers {
-    odb::dbGuide_create $net $layer $layer $rect 0
-  }
-}
 utl::info FLW 951 "[dict size $reroute] nets routed again, $marker_nets of them from the route's violations"
 
 # With nothing changed the routing stands as it is
@@ -189,21 +170,6 @@ if { [dict size $reroute] == 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
-
-# Non-default rules off
-# The tree's nets keep the double spacing of their rule in the routed wires,
-# but read back, their pin escapes on M1 and M2 break that spacing to the
-# rails, and the router started from 498 violations on the unchanged
-# partition (part-drt-0). Sign-off's rules are the kit's, so the rules are
-# taken off before the route.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
