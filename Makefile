@@ -57,6 +57,7 @@ part-floorplan: part-synth
 	  --outputs $(PART_RES)/2_floorplan.odb $(PART_RES)/2_floorplan.sdc \
 	  --inputs flow/acl_part/floorplan.tcl flow/floorplan/acl_part.py \
 	    flow/floorplan/floorplan_util.tcl flow/common/pdn.tcl \
+	    flow/acl_part/pdn_post.tcl flow/acl_part/grid_pin_edges.tcl \
 	  --section $(PART_CONFIG):floorplan \
 	  -- $(PART_ORFS) do-floorplan
 
@@ -93,7 +94,7 @@ part-cts: part-dpl
 part-grt: part-cts
 	$(STAGE) part-grt --stamp $(PART_STAMPS)/grt --after $(PART_STAMPS)/cts \
 	  --outputs $(PART_RES)/5_1_grt.odb $(PART_RES)/5_1_grt.sdc \
-	  --inputs flow/common/grt_pre.tcl \
+	  --inputs flow/common/grt_pre.tcl flow/acl_part/grt_pre.tcl \
 	  --section $(PART_CONFIG):routing \
 	  -- $(PART_ORFS) do-5_1_grt
 

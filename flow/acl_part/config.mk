@@ -73,7 +73,7 @@ export MACRO_PLACEMENT_TCL = $(OBJECTS_DIR)/floorplan/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(FLOW_DIR)/common/pdn.tcl
-export POST_PDN_TCL        = $(OBJECTS_DIR)/floorplan/band.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/acl_part/pdn_post.tcl
 
 # placement stage
 # Repair keeps 20% of slew in hand: the scan enable tree, estimated at
@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # routing stage
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/acl_part/grt_pre.tcl
 export ACL_CLOCK_LAYERS     = M5-M6
 # views stage
 # A third corner for the views: the top's sign-off reads a typical one too

@@ -142,20 +142,24 @@ export GRT_CAP_MARGIN          = 20
 export GRT_MAX_BUFFER_PERCENT  = 60
 
 # eco stage
-# Design repair on the extracted parasitics at SS, where the slew limit
-# binds, with SS alone loaded as in sign-off; hold at FF is checked after.
-# Margins over the extracted parasitics, since new cells are sized before
-# they are routed. The ECO's route takes up every net again, as long as the
-# first route, so it stays off until a routed top shows what is left after
-# the crossing-net rule and the clock outlier moves.
-export ECO_APPLY        = 0
-export ECO_CORNERS      = slow
-export ECO_REPAIRS      = design
+# top-route-11 left 62 pins over the slew limit at SS, the key bus into
+# column 3 31 ps short at SS, 12 pass-through inputs up to 8.6 ps short of
+# hold at FF, and 13 router violations, twelve of them M6 wire ends against
+# column 3's blockage. The ECO repairs slew, setup and hold with both
+# corners loaded, and routes the violation nets again with the M7 keep-outs
+# of the floorplan, which a database routed before them gets here. With two
+# corners the port budgets take a reference register that reads hold some
+# picoseconds worse than sign-off, so inputs may get a buffer more.
+export ECO_APPLY        = 1
+export ECO_REROUTE_VIOLATIONS = 1
+export ECO_PRE_TCL      = $(TOP_FLOW_DIR)/edge_keepouts.tcl
+export ECO_CORNERS      = slow fast
+export ECO_REPAIRS      = design setup hold
 export ECO_CHECK_CORNER = fast
 export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 20
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 4
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

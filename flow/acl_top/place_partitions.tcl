@@ -71,3 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 9103 "$blockages routing blockages over the partition copies"
+
+
+# M7 off the copies' strip edges
+source [file join [file dirname [info script]] edge_keepouts.tcl]

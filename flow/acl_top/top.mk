@@ -110,7 +110,7 @@ top-floorplan: top-synth
 	  --outputs $(TOP_RES)/2_floorplan.odb $(TOP_RES)/2_floorplan.sdc \
 	  --inputs $(PART_VIEWS)/acl_part.lef $(PART_VIEWS)/acl_part_top.lef \
 	    $(PART_VIEWS)/acl_part_blockages.tcl $(PART_VIEWS)/acl_part_fast.lib \
-	    flow/acl_top/floorplan.py flow/acl_top/place_partitions.tcl \
+	    flow/acl_top/floorplan.py flow/acl_top/place_partitions.tcl flow/acl_top/edge_keepouts.tcl \
 	    flow/acl_top/pdn.tcl flow/acl_top/regions.tcl \
 	  --section $(TOP_CONFIG):floorplan \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-floorplan-run
@@ -175,7 +175,7 @@ top-route: top-grt
 top-eco: top-route
 	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_WORK)/logs/eco.log \
-	  --inputs flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl $(TOP_SDC) \
+	  --inputs flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_noeco.odb ] || [ $(TOP_STAMPS)/route -nt $(TOP_RES)/5_route_noeco.odb ]; then \
 	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_noeco.odb; fi && \

@@ -14,6 +14,7 @@ if { [env_var_exists_and_non_empty ECO_CORNERS] } {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route_noeco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists ECO_PRE_TCL
 
 # The committed constraints with the built tree, as sign-off reads them
 set block [ord::get_db_block]
