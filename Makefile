@@ -57,7 +57,6 @@ part-floorplan: part-synth
 	  --outputs $(PART_RES)/2_floorplan.odb $(PART_RES)/2_floorplan.sdc \
 	  --inputs flow/acl_part/floorplan.tcl flow/floorplan/acl_part.py \
 	    flow/floorplan/floorplan_util.tcl flow/common/pdn.tcl \
-	    flow/acl_part/pdn_post.tcl flow/acl_part/grid_pin_edges.tcl \
 	  --section $(PART_CONFIG):floorplan \
 	  -- $(PART_ORFS) do-floorplan
 

@@ -73,7 +73,7 @@ export MACRO_PLACEMENT_TCL = $(OBJECTS_DIR)/floorplan/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(FLOW_DIR)/common/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/acl_part/pdn_post.tcl
+export POST_PDN_TCL        = $(OBJECTS_DIR)/floorplan/band.tcl
 
 # placement stage
 # Repair keeps 20% of slew in hand: the scan enable tree, estimated at

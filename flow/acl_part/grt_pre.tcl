@@ -1,6 +1,11 @@
 # Partition, before global routing
 source [file join [file dirname [file dirname [file normalize [info script]]]] common grt_pre.tcl]
 
+# Repair after global routing keeps 30% of slew in hand
+# With the placement's 20%, three pins of part-route-12 came to 100.4 ps
+# once routed, against the limit of 100.
+set ::env(SLEW_MARGIN) 30
+
 # M5 kept off the SRAMs
 # The SRAM pins are 24 nm squares on M4 at the macro's edge, and the macro
 # obstructs M1 to M4 everywhere else, so a pin can be reached only by an M4
