@@ -670,3 +670,83 @@ core's. "Not run" means the run stopped before that stage.
      - 13 (12 M6 at column 3's east edge against the partition obstruction, 1 M4 at ``g_part[0]``)
      - 197,263 (die)
      - Seventh pass
+   * - part-eco-11
+     - acl_part, ECO trial on part-eco-9 with the grid's stacks taken out within 2.5 um of the SRAM pin edges and the two violation nets routed again
+     - ECO route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 3, the same as part-eco-9's
+     - 20,430
+     - Eighth pass
+   * - part-route-10
+     - acl_part, grid stacks taken out within 2.5 um of the SRAM pin edges at the floorplan, 8 threads
+     - detailed route (35.7 min); stopped in its ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - 4, at bank 2's pin edge
+     - 20,430
+     - Eighth pass
+   * - part-route-11
+     - part-route-10 with M5 blocked over the SRAMs and M2 along their pin edges before global routing, 6 threads
+     - ECO; the final report stopped on PSM-0069 (unconnected M3 patches of the deleted stacks)
+     - +15.7 (global route)
+     - 0
+     - +3.8 (ECO session, FF)
+     - 0
+     - 0 (route 33.5 min), 0 after the ECO
+     - 20,430
+     - Eighth pass
+   * - part-route-12
+     - part-route-11 with the stacks' M3 patches taken out too, 9 threads
+     - sign-off (FAIL on ir and electrical)
+     - +54.7 (sign-off)
+     - 0
+     - +2.0 (sign-off, worst of all corners)
+     - 0
+     - 0 (route 18.5 min), 0 after the ECO
+     - 20,430
+     - Eighth pass
+   * - top-route-11 final
+     - top-route-11 through its ECO stage with the repair off, final stage and GDS, on its own views (part-route-8 before its ECO)
+     - sign-off, timing and layout checks only
+     - -31.2 (sign-off)
+     - -179.7
+     - -8.6 (sign-off)
+     - 0
+     - 13
+     - 197,263 (die)
+     - Eighth pass
+   * - top-eco-11
+     - acl_top, ECO stage on top-route-11 (slew, setup, hold at SS and FF, violation nets again, M7 keep-outs), 6 threads
+     - ECO route, stopped on DRT-0206 after its first pass (66 min)
+     - -31.2 (before repair), +5.0 (repair's estimate)
+     - not read
+     - -1.1 (before repair, both corners), +4.8 (repair's estimate)
+     - not run
+     - 3,609 after the first pass
+     - 197,263 (die)
+     - Eighth pass
+   * - top-route-12
+     - acl_top on views of part-route-12's final database, M7 keep-outs along the strip edges, 5 threads
+     - global route
+     - -0.3 (global route, after repair; -30.6 before)
+     - -0.3
+     - -5.7 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eighth pass
+   * - part-route-13
+     - acl_part, flow of faa9fba (full grid, M5 blocked over the SRAMs, 30% slew margin after global route), 8 threads
+     - sign-off: SIGNOFF PASS
+     - +55.9 (sign-off)
+     - 0
+     - +3.6 (sign-off, worst of all corners)
+     - 0
+     - 0 (route 29.2 min), 0 after the ECO
+     - 20,430
+     - Eighth pass

@@ -1,18 +1,18 @@
 name,figure,value
 acl_part,bench_latency_cycles,12
 acl_part,bench_lookups_per_cycle,1
-acl_part,cell_area_um2,2571.2
+acl_part,cell_area_um2,2560.57
 acl_part,core_area_um2,20429.7
 acl_part,die_area_um2,20995.2
 acl_part,excepted_endpoints,0
 acl_part,exceptions,4
-acl_part,hold_slack_ns,0.002608
+acl_part,hold_slack_ns,0.003575
 acl_part,period_ns,0.952
-acl_part,power_mw,53.0514
-acl_part,setup_slack_ns,0.055206
+acl_part,power_mw,53.0413
+acl_part,setup_slack_ns,0.055898
 acl_part,synth_cells,12318
 acl_part,timed_endpoints,13800
-acl_part,wire_length_um,124865
+acl_part,wire_length_um,125160
 acl_top,bench_latency_cycles,12
 acl_top,bench_lookups_per_cycle,1
 acl_top,cell_area_um2,3290.47
