@@ -977,6 +977,8 @@ Power
 
 Partitions have M1 and M2 rails and M5 and M6 straps, and their M6 straps are the supply pins of the block.
 The M5 straps stand 3.78 um apart, at the offset that keeps them farthest from the SRAMs' pin columns, because a pair over a column takes the pins' V4 access, and under the M6 band their only other way out is M4.
+The SRAM pins are 24 nm squares on M4 at the macro's edge, and the macro obstructs M1 to M4 behind them, so a pin can only be left by an M4 wire running outward.
+Signal routing therefore gets no M5 over a macro or within 0.1 um of its pin edge, and no M2 within 60 nm of that edge, so that no via is dropped onto a pin (the grid's own M5 straps still cross the macros).
 The top has M8 and M9 meshes and drops vias through M7 onto the partitions' M6 straps.
 The top's own rows in the strips and the channel have M1 and M2 rails, which climb through V2 to V4 stacks onto M5 straps 0.408 um wide, every 10.8 um for each rail.
 The west and east strips have a second full-height M5 pair each, so that every rail of a side strip has a stack within about 3 um.

@@ -151,9 +151,9 @@ are estimates in that sense.
 top-route-11 signed off as built
 --------------------------------
 
-The seventh pass's top (views of part-route-8 before its ECO) was taken
-through its ECO stage with the repair off, its final stage and GDS, and
-``signoff run signoff/acl_top.toml --only
+The seventh pass's top (top flow files of commit 1dba70d, on views of
+part-route-8 before its ECO) was taken through its ECO stage with the repair
+off, its final stage and GDS, and ``signoff run signoff/acl_top.toml --only
 slack,clocks,electrical,ir,power,routing,parasitics,antenna -j 6``:
 
 .. list-table::
@@ -235,3 +235,55 @@ database, with the keep-outs (5 threads): four keep-outs made, no overflow
 -30.6 to -0.3 ps and hold from -111.1 to -5.7 ps on global-route
 parasitics. It was not routed in detail, since its route takes about three
 hours.
+
+top-route-11 on part-route-13's views
+-------------------------------------
+
+Once part-route-13 had passed, its views were written (one corner a session,
+the mean register arrival at SS moving from 294.35 to 291.12 ps; the
+abstract and the blockages are unchanged), top-route-11's GDS was merged
+with its GDS again, and the whole top sign-off run was started
+(``signoff run signoff/acl_top.toml -j 6``). Against the timing-only run
+above, setup reads -33.1 ps on 20 endpoints (every one a key-bus input,
+``lk_data`` or ``lk_valid``, of column 3's two partitions) and hold the same
+-8.6 ps at FF; slew, IR, clocks and routing read as before.
+
+Flat timing of the whole hierarchy (``scripts/flat_timing.py`` on both
+sign-off runs' netlists and parasitics) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Setup endpoints
+     - Hold WNS (ps)
+     - Hold endpoints
+   * - func, SS
+     - -35.1
+     - 27
+     - -10.3
+     - 10
+   * - func, FF
+     - +217.7
+     - 0
+     - -26.1
+     - 453
+
+Inside the partitions hold is +6.2 ps at FF and setup +55.9 ps at SS. The
+setup misses are DR-22's key bus. The hold misses are the pass-through
+inputs. In the flat session their port budget counts from a register inside
+a partition (``g_part[4].u_part/u_range/boundary[917]``, clocked at
+291.2 ps at FF), while the stage-1 register's clock arrives at 374.6 ps,
+so the 83 ps between the partitions' registers and the south strip's
+registers at FF shows up as a hold miss. The top's own sign-off takes its
+reference from the top's registers and reads -8.6 ps on 12 of these inputs.
+
+Not run
+-------
+
+* The top's ECO has no routed result (DRT-0206 above), and top-route-12 was
+  not routed in detail, so the M7 keep-outs are judged at global route only.
+* The cause of DRT-0206 on ``g_column[1].u_merge/net17317`` was not found.
+* No change was made to the top's clock for DR-22 or for the pass-through
+  inputs' hold.

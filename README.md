@@ -31,18 +31,26 @@ Since the release, the partition has a minimum input delay of 50 ps on `lk_*`
 in both modes, and the top a rule for the nets over a partition, moves for
 clock sinks far from their driver (runs/fifth-pass.rst), partition views whose
 setup and hold checks carry the grade's derates, and a new power grid
-(runs/sixth-pass.rst). The partition's ECO stage is now on and repairs hold on
-the routed database (runs/seventh-pass.rst). The partition of this flow,
-part-eco-9 (built from commit 6a051ee's flow files with this commit's ECO
-settings, which make rebuilds), ends its sign-off run open on routing alone:
-setup +55.2 ps, hold +2.6 ps, and three router violations at one SRAM's pin
-edge, which the partition grid's M2 to M5 stacks beside the pins explain
-only in part and which are not fixed yet. The top is now routed globally by layer resistance, which took
-it from -26.7 to -3.0 ps of setup at global route (top-route-11, built on the
-partition's routed database before its ECO). No top of this flow has been
-signed off, and the new grid's drop has been read only when built into the
-release's routed top (1.32% and 1.36%). The table below is still the
-release's.
+(runs/sixth-pass.rst). The partition's ECO stage repairs hold on the routed
+database (runs/seventh-pass.rst), and M5 is blocked over the SRAMs so that
+their pins are reached on M4 (runs/eighth-pass.rst).
+
+The partition is signed off. Its build part-route-13, from commit faa9fba's
+flow files (everything from the floorplan on built again, on the synthesis of
+the same RTL and settings kept from the build before), gives `SIGNOFF PASS acl_part: 28 passed`
+(setup +55.9 ps, hold +3.6 ps, no router violation, IR drop 0.343%,
+53.04 mW at the workload). The top is not signed off. Its latest routed
+database, top-route-11 (top flow files of commit 1dba70d, built on the
+views of the partition of that time), signed off on part-route-13's views and GDS, meets
+its IR share on the new grid (1.41% VDD, 1.34% VSS, 1.75% with the
+partition's) and passes clock slew and port skew, and misses setup by
+33.1 ps on the key bus into column 3, hold by 8.6 ps at FF on 12
+pass-through inputs, slew on 62 pins, and routing by 13 violations. The
+top's ECO, which repairs these on the routed database, is scripted but its
+route stopped on a router error in this pass, and the floorplan's fix for
+12 of the router violations has reached global route only (top-route-12).
+The table below is still the release's, with part-route-13's figures added
+to the partition's rows and top-route-11's to the top's IR row.
 
 Release 1.0 is not signed off. Both sign-off runs are open:
 
@@ -70,16 +78,16 @@ well, so all timing figures are estimates.
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.000 (`FIGURE lookups_per_cycle`) | bench, `+test=workload` |
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
-| Partition setup, SS | met with the grade's derates | +34.0 ps (sign-off, both modes) | part-route-7 |
-| Partition hold, FF and SS | met | -2.8 ps at FF, 2 scan-input endpoints | part-route-7 |
-| Partition DRC / LVS | clean | 4 router violations at SRAM pins; KLayout deck and LVS pass | part-route-7 |
+| Partition setup, SS | met with the grade's derates | +34.0 ps (sign-off, both modes); +55.9 ps in part-route-13 | part-route-7; part-route-13 |
+| Partition hold, FF and SS | met | -2.8 ps at FF, 2 scan-input endpoints; +3.6 ps in part-route-13 | part-route-7; part-route-13 |
+| Partition DRC / LVS | clean | 4 router violations at SRAM pins; none in part-route-13; KLayout deck and LVS pass in both | part-route-7; part-route-13 |
 | Partition slew, clock slew | 100 ps / 60 ps | pass / pass | part-route-7 |
-| Partition IR drop | 0.5% share of 2% | 0.33% | part-route-7 |
+| Partition IR drop | 0.5% share of 2% | 0.33%; 0.343% in part-route-13 | part-route-7; part-route-13 |
 | Partition power | | 53.05 mW at the workload, 51.69 mW of it in the SRAMs | part-route-7 |
 | Top setup / hold, SS and FF | met | +6.5 ps / +3.0 ps at sign-off; flat: -33.1 ps (140) / -8.8 ps (28) | top-route-7 with part-route-7 |
 | Top power | | 453.5 mW at the workload, 424.4 mW of it in the SRAM macros of the eight partitions | top-route-7 |
 | Top DRC / LVS | clean | router 1 (M6 spacing); KLayout deck and LVS pass | top-route-7 |
-| Top IR drop | 1.5% share of 2% | 2.57% VDD, 2.56% VSS, worst at a hold buffer in the west strip | top-route-7 |
+| Top IR drop | 1.5% share of 2% | 2.57% VDD, 2.56% VSS, worst at a hold buffer in the west strip; 1.41% VDD, 1.34% VSS on the new grid | top-route-7; top-route-11 |
 | Top max transition | 100 ps | 87 pins over at SS (218.7 ps worst) | top-route-7 |
 | Top clock transition | 60 ps | 4 of 2,262 pins over at TT, 114.2 ps worst (u_cmd_sync/settle_count[2]) | top-route-7 |
 | Port skew, top | sign-off's bar (47.6 ps) | 20.4 ps at SS, pass | top-route-7 |
