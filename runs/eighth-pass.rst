@@ -144,7 +144,9 @@ not needed and was not run. The whole sign-off run of part-route-13
      - 53.04 mW
      - 53.04 mW
 
-runs/signoff.csv holds part-route-13's figures. The SRAM paths are timed on
+runs/signoff.csv holds part-route-13's figures, and
+runs/images/part-route-13_routed.png is its final report's picture. The M5
+over the macro row now carries only the grid's straps. The SRAM paths are timed on
 the typical-only views with their derate, so the partition's slack figures
 are estimates in that sense.
 
