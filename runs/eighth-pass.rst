@@ -250,6 +250,30 @@ above, setup reads -33.1 ps on 20 endpoints (every one a key-bus input,
 ``lk_data`` or ``lk_valid``, of column 3's two partitions) and hold the same
 -8.6 ps at FF; slew, IR, clocks and routing read as before.
 
+The whole run ended::
+
+   PASS  drc          3 of 3 items passed, 3622 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail acl_part: no run of its own has judged this GDS
+   SIGNOFF FAIL acl_top (not signed off): 23 passed; failed: ir, slack, clocks, record; open: routing, electrical, levels
+
+IR and clocks failed only on their stale pending rows, which are now
+removed. Levels was open because the top's run started while part-route-13's
+own run was still going; ``--only levels,power`` after it found the
+partition's PASS on the same GDS and counted each copy at 53.04 mW (top
+power 453.62 mW), so that pending row is removed as well. The record check
+failed because runs/signoff.csv still held top-route-7's figures; a run of
+slack, routing and power with ``--record`` rewrote them from top-route-11.
+Bench, coverage, mutants, gate-level simulation, equivalence, DRC, LVS and
+the goals on the outline all passed.
+
+The clock-routing script on both final databases reads 91 partition trunk
+wires (150.0 um) and 65 vias off M5-M6 and 155 top trunk wires (191.7 um)
+and 92 vias off M6-M7 (release: 75 wires, 137.5 um, and 129 wires,
+278.6 um). The scan-shift simulation passes through all 88 chains of the two
+final netlists, and the floorplan and scan check passes on both final
+databases.
+
 Flat timing of the whole hierarchy (``scripts/flat_timing.py`` on both
 sign-off runs' netlists and parasitics) reads:
 

@@ -46,7 +46,12 @@ its IR share on the new grid (1.41% VDD, 1.34% VSS, 1.75% with the
 partition's) and passes clock slew and port skew, and misses setup by
 33.1 ps on the key bus into column 3, hold by 8.6 ps at FF on 12
 pass-through inputs, slew on 62 pins, and routing by 13 violations. The
-top's ECO, which repairs these on the routed database, is scripted but its
+rest of its whole sign-off run passes, the check that the partition passed
+its own run on the same GDS included, and the scan-shift simulation and the
+floorplan check pass on both final databases. Flat timing of both levels
+misses setup by 35.1 ps and hold by 26.1 ps at FF on the same two groups of
+paths, and 155 top and 91 partition clock-trunk wires are off their layers.
+The top's ECO, which repairs these on the routed database, is scripted but its
 route stopped on a router error in this pass, and the floorplan's fix for
 12 of the router violations has reached global route only (top-route-12).
 The table below is still the release's, with part-route-13's figures added
