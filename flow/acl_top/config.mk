@@ -148,8 +148,9 @@ export GRT_MAX_BUFFER_PERCENT  = 60
 # column 3's blockage. The ECO repairs slew, setup and hold with both
 # corners loaded, and routes the violation nets again with the M7 keep-outs
 # of the floorplan, which a database routed before them gets here. With two
-# corners the port budgets take a reference register that reads hold some
-# picoseconds worse than sign-off, so inputs may get a buffer more.
+# corners loaded the port budgets take another reference register than
+# sign-off's one corner does, and top-route-11 read -1.1 ps of hold here
+# against sign-off's -8.6 ps. The hold margin covers that 7.5 ps.
 export ECO_APPLY        = 1
 export ECO_REROUTE_VIOLATIONS = 1
 export ECO_PRE_TCL      = $(TOP_FLOW_DIR)/edge_keepouts.tcl
@@ -159,7 +160,7 @@ export ECO_CHECK_CORNER = fast
 export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 20
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 4
+export ECO_HOLD_MARGIN  = 12
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

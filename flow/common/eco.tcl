@@ -42,10 +42,12 @@ if { ![env_var_equals ECO_APPLY 1] } {
   exit
 }
 
-# Cells and masters before the repair
+# Cells, masters and places before the repair. The hook before global
+# routing can resize drivers and legalize again, so a cell can move before
+# the repair starts.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 remove_fillers
@@ -114,19 +116,33 @@ if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 }
 
-# Legalize the new and resized cells only
+# Legalize the new, resized and moved cells only. A cell that changed only
+# its threshold voltage keeps its place and its wires, because the kit's Vt
+# flavours differ only in their implant layers.
 set changed {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+  set master [[$inst getMaster] getName]
+  set same_cell 0
+  set vt_swap 0
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] old_master location orient
+    set in_place [expr { $location eq [$inst getLocation] && $orient eq [$inst getOrient] }]
+    set same_cell [expr { $in_place && $old_master eq $master }]
+    set vt_swap [expr { $in_place && !$same_cell
+      && [regsub {_ASAP7_75t_[A-Z]+$} $old_master ""] eq [regsub {_ASAP7_75t_[A-Z]+$} $master ""] }]
+  }
+  if { $same_cell || $vt_swap } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
+    incr vt_swaps $vt_swap
   } elseif { ![[$inst getMaster] isBlock] } {
     lappend changed $inst
   }
 }
-utl::info FLW 950 "[llength $changed] cells added or resized"
+utl::info FLW 950 "[llength $changed] cells added, resized or moved, $vt_swaps swapped in Vt only"
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
@@ -138,7 +154,10 @@ foreach inst [$block getInsts] {
 global_connect
 
 # Nets routed again: those of the route's violations (above) and every net
-# on a cell that the repair added or resized.
+# on a cell that was added, resized or moved. In top-eco-11 and top-eco-12
+# the hook before global routing had moved 77 cells by legalizing around
+# resized drivers, their nets kept wires to the old places, and the router
+# stopped on one of them (DRT-0206, a pin not visited).
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
