@@ -3,15 +3,17 @@ design = "designs/acl_top.json"
 patience = 4
 
 # -D part_work=FOLDER takes the partition's GDS from a partition built
-# elsewhere (make PART_WORK=FOLDER), and -D views=FOLDER its views
+# elsewhere (make PART_WORK=FOLDER), -D views=FOLDER its views, and
+# -D top_work=FOLDER the top from another build (make TOP_WORK=FOLDER)
 [vars]
 part_work = "build/acl_part"
 views = "build/acl_top/views"
+top_work = "build/acl_top"
 
 [files]
-synth = "build/acl_top/results/1_synth.v"
-odb = "build/acl_top/results/6_final.odb"
-gds = "build/acl_top/results/6_final.gds"
+synth = "$top_work/results/1_synth.v"
+odb = "$top_work/results/6_final.odb"
+gds = "$top_work/results/6_final.gds"
 
 [[mode]]
 name = "func"
