@@ -731,15 +731,55 @@ core's. "Not run" means the run stopped before that stage.
      - 197,263 (die)
      - Eighth pass
    * - top-route-12
-     - acl_top on views of part-route-12's final database, M7 keep-outs along the strip edges, 5 threads
+     - acl_top on views of part-route-12's final database, M7 keep-outs along the strip edges; global route at 5 threads, detailed route at 10
+     - sign-off (on part-route-13's views and GDS; ECO, final and GDS run by hand in a copy of the build)
+     - -28.0 (sign-off; -0.3 at global route after repair, -30.6 before)
+     - -315.4 (sign-off, 25 endpoints)
+     - -7.7 (sign-off, FF; -5.7 at global route)
+     - 0
+     - 0 (route 145.7 min); sign-off routing passes
+     - 197,263 (die)
+     - Ninth pass
+   * - top-eco-12
+     - acl_top, ECO stage on top-route-11, Vt-only swaps keep their wires, hold margin 12 ps, 5 threads
+     - ECO route, stopped on DRT-0206 after its first pass (85 min)
+     - -33.1 (before repair)
+     - not read
+     - -1.1 (before repair, both corners)
+     - not run
+     - 4,431 after the first pass
+     - 197,263 (die)
+     - Ninth pass
+   * - top-eco-13
+     - acl_top, ECO stage on top-route-11 with moved cells routed again, 5 threads
+     - ECO route, stopped by hand in its first pass to give its cores to top-eco-14
+     - -33.1 (before repair)
+     - not read
+     - -1.1 (before repair, both corners)
+     - not run
+     - not read
+     - 197,263 (die)
+     - Ninth pass
+   * - top-cts-12a
+     - acl_top, top-route-12's detailed placement with one shared trunk root and centre buffer (scratch copy of the trunk script), 5 threads
      - global route
-     - -0.3 (global route, after repair; -30.6 before)
-     - -0.3
-     - -5.7 (global route)
+     - -3.8 (global route, after repair; -29.7 before)
+     - -3.8
+     - -7.8 (global route)
      - 0
      - not run
      - 197,263 (die)
-     - Eighth pass
+     - Ninth pass
+   * - top-eco-14
+     - acl_top, ECO stage on top-route-12 with moved cells routed again, part-route-13's views, 10 threads
+     - ECO route to its 64th pass; the first attempt stopped on DRT-1231 in its second pass and was routed again
+     - -28.0 (before repair), +5.3 (repair's estimate)
+     - -315.4 (before repair)
+     - -4.7 (before repair, both corners)
+     - not run
+     - 191 after 64 passes (114 shorts)
+     - 197,263 (die)
+     - Ninth pass
    * - part-route-13
      - acl_part, flow of faa9fba (full grid, M5 blocked over the SRAMs, 30% slew margin after global route), 8 threads
      - sign-off: SIGNOFF PASS

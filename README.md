@@ -39,23 +39,18 @@ The partition is signed off. Its build part-route-13, from commit faa9fba's
 flow files (everything from the floorplan on built again, on the synthesis of
 the same RTL and settings kept from the build before), gives `SIGNOFF PASS acl_part: 28 passed`
 (setup +55.9 ps, hold +3.6 ps, no router violation, IR drop 0.343%,
-53.04 mW at the workload). The top is not signed off. Its latest routed
-database, top-route-11 (top flow files of commit 1dba70d, built on the
-views of the partition of that time), signed off on part-route-13's views and GDS, meets
-its IR share on the new grid (1.41% VDD, 1.34% VSS, 1.75% with the
-partition's) and passes clock slew and port skew, and misses setup by
-33.1 ps on the key bus into column 3, hold by 8.6 ps at FF on 12
-pass-through inputs, slew on 62 pins, and routing by 13 violations. The
-rest of its whole sign-off run passes, the check that the partition passed
-its own run on the same GDS included, and the scan-shift simulation and the
-floorplan check pass on both final databases. Flat timing of both levels
-misses setup by 35.1 ps and hold by 26.1 ps at FF on the same two groups of
-paths, and 155 top and 91 partition clock-trunk wires are off their layers.
-The top's ECO, which repairs these on the routed database, is scripted but its
-route stopped on a router error in this pass, and the floorplan's fix for
-12 of the router violations has reached global route only (top-route-12).
-The table below is still the release's, with part-route-13's figures added
-to the partition's rows and top-route-11's to the top's IR row.
+53.04 mW at the workload). The top is not signed off. Its best routed
+database is top-route-12 (top flow files of commit 268fba8, with the M7
+keep-outs along the strip edges), read by a whole sign-off run on part-route-13's views and
+GDS (runs/ninth-pass.rst). Its router ends with no violation and sign-off's
+routing, IR drop, clock slew and port skew checks pass, and it misses setup
+by 28.0 ps on the key bus into column 3, hold by 7.7 ps at FF on 4
+pass-through inputs, and slew on 62 pins. The top's ECO stage, which repairs
+these on the routed database, now routes its changes without the router's
+connectivity error of the eighth pass, but on top-route-12 its route stayed at
+191 violations in the strips where its new buffers went, so no ECO result is
+signed off. The table below is still the release's, with part-route-13's
+figures added to the partition's rows, and the top's rows, where they name top-route-12, come from its sign-off run on part-route-13 (commit 03e65eb's flow files for the top's final and GDS steps, 268fba8's for its route).
 
 Release 1.0 is not signed off. Both sign-off runs are open:
 
@@ -89,15 +84,15 @@ well, so all timing figures are estimates.
 | Partition slew, clock slew | 100 ps / 60 ps | pass / pass | part-route-7 |
 | Partition IR drop | 0.5% share of 2% | 0.33%; 0.343% in part-route-13 | part-route-7; part-route-13 |
 | Partition power | | 53.05 mW at the workload, 51.69 mW of it in the SRAMs | part-route-7 |
-| Top setup / hold, SS and FF | met | +6.5 ps / +3.0 ps at sign-off; flat: -33.1 ps (140) / -8.8 ps (28) | top-route-7 with part-route-7 |
-| Top power | | 453.5 mW at the workload, 424.4 mW of it in the SRAM macros of the eight partitions | top-route-7 |
-| Top DRC / LVS | clean | router 1 (M6 spacing); KLayout deck and LVS pass | top-route-7 |
-| Top IR drop | 1.5% share of 2% | 2.57% VDD, 2.56% VSS, worst at a hold buffer in the west strip; 1.41% VDD, 1.34% VSS on the new grid | top-route-7; top-route-11 |
-| Top max transition | 100 ps | 87 pins over at SS (218.7 ps worst) | top-route-7 |
-| Top clock transition | 60 ps | 4 of 2,262 pins over at TT, 114.2 ps worst (u_cmd_sync/settle_count[2]) | top-route-7 |
-| Port skew, top | sign-off's bar (47.6 ps) | 20.4 ps at SS, pass | top-route-7 |
-| Partitions against the top's registers | level | -9.6 to +17.1 ps at SS (flat timing) | top-route-7 with part-route-7 |
-| Clock trunks on their layers | M5-M6 / M6-M7 | 75 wires (137.5 um) off in the partition; 129 wires (278.6 um) off of 5,309.5 um at the top | part-route-7, top-route-7 |
+| Top setup / hold, SS and FF | met | -28.0 ps (25 endpoints, key bus into column 3) / -7.7 ps (4 pass-through inputs) at sign-off; flat: -34.3 ps (34) / -23.1 ps (173) | top-route-12 with part-route-13 |
+| Top power | | 453.76 mW at the workload (release: 453.5 mW, 424.4 mW of it in the SRAM macros of the eight partitions) | top-route-12 |
+| Top DRC / LVS | clean | router 0; KLayout deck and LVS pass | top-route-12 |
+| Top IR drop | 1.5% share of 2% | 1.46% VDD, 1.43% VSS (release: 2.57% and 2.56% on the old grid) | top-route-12 |
+| Top max transition | 100 ps | 62 pins over at SS (137.7 ps worst) | top-route-12 |
+| Top clock transition | 60 ps | pass | top-route-12 |
+| Port skew, top | sign-off's bar (47.6 ps) | pass | top-route-12 |
+| Partitions against the top's registers | level | -12.8 to +3.7 ps at SS, -24.8 to -13.7 ps at FF (flat timing) | top-route-12 with part-route-13 |
+| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.0 um) off in the partition; 167 wires (206.2 um) off at the top | part-route-13, top-route-12 |
 | Scan | chains of at most 400 flops | 88 chains, 277 to 313 flops; shift simulation passes | part-route-7, top-route-7 |
 | Partition utilization | 52% | 54.4% after routing | part-route-7 |
 | Partition cells | about 21,500 planned | 12,318 at synthesis, 17,142 in the final database as sign-off counts them | part-route-7 |
