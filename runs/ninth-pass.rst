@@ -125,7 +125,8 @@ IR drop is 1.46% on VDD and 1.43% on VSS against the top's share of 1.5%
 (top-route-11: 1.41% and 1.34%), and power 453.76 mW at the workload.
 
 The project's own checks on top-route-12's final database: the floorplan
-check passes, and 167 clock-trunk wires (206.2 um) and 95 vias lie off
+check passes, the scan-shift simulation passes through all 88 chains with
+part-route-13's netlist (scripts/scan_shift.py), and 167 clock-trunk wires (206.2 um) and 95 vias lie off
 M6-M7 (scripts/clock_routes.py; top-route-11 had 155 wires, 191.7 um).
 Flat timing of top-route-12 with part-route-13 (scripts/flat_timing.py on
 both sign-off runs' netlists and parasitics) misses setup by 34.3 ps at SS
@@ -160,8 +161,9 @@ keep-outs, 17 cut spacings, mostly on M2 and M3). Counted by 50 um tile,
 and the pass-through stage 1 stand, and most of the rest in the north and
 south strips at columns 0 and 3, at the pass-through registers. Those are
 the places where the ECO's 313 hold buffers and most of its slew buffers
-went, so the new cells probably crowd the strips' pin access; the report
-was not read net by net. The routed ECO database is not signed off, and
+went, so the new cells probably crowd the strips' pin access. The markers
+name 196 nets, 104 of them nets that the repair made (``net17967`` and the
+like), and 27 markers touch VDD or VSS. The report was not read net by net. The routed ECO database is not signed off, and
 the stage needs a limit on where hold buffers go, or fewer of them, before
 it can serve the top.
 

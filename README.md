@@ -93,7 +93,7 @@ well, so all timing figures are estimates.
 | Port skew, top | sign-off's bar (47.6 ps) | pass | top-route-12 |
 | Partitions against the top's registers | level | -12.8 to +3.7 ps at SS, -24.8 to -13.7 ps at FF (flat timing) | top-route-12 with part-route-13 |
 | Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.0 um) off in the partition; 167 wires (206.2 um) off at the top | part-route-13, top-route-12 |
-| Scan | chains of at most 400 flops | 88 chains, 277 to 313 flops; shift simulation passes | part-route-7, top-route-7 |
+| Scan | chains of at most 400 flops | 88 chains, 277 to 313 flops; shift simulation passes | part-route-13, top-route-12 |
 | Partition utilization | 52% | 54.4% after routing | part-route-7 |
 | Partition cells | about 21,500 planned | 12,318 at synthesis, 17,142 in the final database as sign-off counts them | part-route-7 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | goals of the locked limits |
