@@ -29,8 +29,9 @@ set_max_delay 952 -ignore_clock_latency -from [get_cells *u_cmd_sync*hold_*] -to
 set_false_path -hold -from [get_cells *u_cmd_sync*hold_*] -to [get_cells {*u_cmd_sync*pending_* *u_cmd_sync*pend_seq*}]
 
 # Acknowledge and sequence number, clk to cfg_clk
-# ack and ack_seq are levels, each through its own synchronizer. One core period keeps their skew
-# far under a config cycle, and busy clears only when both agree with cmd_seq.
+# ack and ack_seq are levels, each through its own synchronizer, and a core reset keeps a raised
+# acknowledge until its request falls. One core period keeps their skew far under a config cycle,
+# and busy clears only when both agree with cmd_seq.
 set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*u_ack_sync*sync_stage1* *u_ack_seq_sync*sync_stage1*}]
 # The clocks have no fixed phase, so a hold check on the synchronizer inputs means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_ack_sync*sync_stage1* *u_ack_seq_sync*sync_stage1*}]

@@ -118,12 +118,19 @@ module acl_cmd_sync (
   // never acknowledged.
   assign pend_live = taken;
 
+  // An acknowledge already raised survives a core reset until its request
+  // falls. The config side then always sees it as a level, and taken keeps
+  // the core from capturing the served request a second time.
+  logic ack_held;
+
+  assign ack_held = ack && req_sync;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      taken <= 1'b0;
+      taken <= ack_held;
       pending <= 1'b0;
-      ack <= 1'b0;
-      ack_seq <= 1'b0;
+      ack <= ack_held;
+      ack_seq <= ack_held && ack_seq;
       apply_count <= 3'd0;
     end else begin
       if (capture) begin

@@ -180,8 +180,15 @@ module fourstate_bench;
   int core_edges = 0;
   int config_edges = 0;
 
+  int request_known_edge = 0;
+
   always @(posedge clk) core_edges++;
-  always @(posedge cfg_clk) config_edges++;
+
+  always @(posedge cfg_clk) begin
+    config_edges++;
+    if (config_edges == 3)
+      request_known_edge = core_edges + 3;
+  end
 
   always @(negedge clk) begin
     if (core_edges >= 3) begin
@@ -197,9 +204,18 @@ module fourstate_bench;
       note(CORE_READY, dut.core_ready, 1);
       note(PENDING, dut.pending, 1);
       note(INSERT, dut.insert, 1);
+      note(APPLY_COUNT, dut.u_cmd_sync.apply_count, 3);
+    end
+  end
+
+  // A raised acknowledge outlasts a core reset until its request falls, so
+  // from power-up the acknowledge and taken are known only once the request
+  // that the config reset cleared at its edge 3 has passed the two-flop
+  // synchronizer, three core edges later.
+  always @(negedge clk) begin
+    if (core_edges >= 3 && request_known_edge != 0 && core_edges >= request_known_edge) begin
       note(TAKEN, dut.u_cmd_sync.taken, 1);
       note(ACK, dut.u_cmd_sync.ack, 1);
-      note(APPLY_COUNT, dut.u_cmd_sync.apply_count, 3);
     end
   end
 

@@ -151,7 +151,10 @@ export GRT_MAX_BUFFER_PERCENT  = 60
 # corners loaded the port budgets take another reference register than
 # sign-off's one corner does, and top-route-11 read -1.1 ps of hold here
 # against sign-off's -8.6 ps. The hold margin covers that 7.5 ps.
-export ECO_APPLY        = 1
+# The repair is off: on a routed top its 523 buffers went into the full
+# strips, and the router stopped at 191 violations there after 64 passes,
+# so the stage hands the routed database on unchanged.
+export ECO_APPLY        = 0
 export ECO_REROUTE_VIOLATIONS = 1
 export ECO_PRE_TCL      = $(TOP_FLOW_DIR)/edge_keepouts.tcl
 export ECO_CORNERS      = slow fast
