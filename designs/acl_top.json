@@ -66,6 +66,7 @@
       "+test=full_load",
       "+test=parity",
       "+test=core_reset",
+      "+test=core_reset_ack",
       "+test=cfg_reset",
       "+test=stale_ack",
       "+test=power_up +verilator+rand+reset+2"

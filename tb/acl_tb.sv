@@ -3327,6 +3327,223 @@ module acl_tb;
     check_status_quiet(1'b0, 8'h0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Core reset around the acknowledge of a control write. Every partition holds a rule
+  // that matches every key and stays disabled until a case enables it. The command takes
+  // the idle slot S at full load, and the core raises its acknowledge at edge S + 7. A
+  // reset whose edge 3 comes later leaves the command done and the partition disabled.
+  // One whose edge 3 comes no later stops the acknowledge, and the command must be
+  // applied again in the next idle slot.
+
+  localparam int CATCH_BUCKET = 8'h40;
+  localparam logic [127:0] CONTROL_ON = {55'h0, 1'b1, 4'd9, 68'h0};
+  localparam logic [127:0] CONTROL_OFF = {55'h0, 1'b0, 4'd9, 68'h0};
+
+  // Lookups sampled from no_hit_from to no_hit_to must miss
+  longint no_hit_from = NEVER;
+  longint no_hit_to = NEVER;
+  string  no_hit_reason;
+
+  // At a falling edge rs_* belong to the lookup sampled eleven edges before
+  always @(negedge clk) begin
+    longint sampled;
+    sampled = cyc - (LATENCY - 1);
+    if (rs_valid && rs_hit && sampled >= no_hit_from && sampled <= no_hit_to) begin
+      fail($sformatf("%s: hit on rule %h for the lookup sampled at edge %0d", no_hit_reason, rs_rule_id, sampled));
+      no_hit_from = NEVER;
+    end
+  end
+
+  realtime cfg_rise_time;
+
+  always @(posedge cfg_clk)
+    cfg_rise_time = $realtime;
+
+  // Time from core edge e to the next cfg_clk rising edge, at a falling edge of clk
+  function automatic real cfg_lead(input longint e);
+    real since;
+    since = $realtime - period_ns / 2.0 + real'(e - cyc) * period_ns - cfg_rise_time;
+    since = since - CFG_PERIOD * $floor(since / CFG_PERIOD);
+    return CFG_PERIOD - since;
+  endfunction
+
+  // STATUS reads every few cfg_clk cycles while a case runs. Busy must read 1 up to core
+  // edge busy_due_to.
+  bit     poll_on;
+  bit     poll_done;
+  longint busy_due_to;
+  longint busy_clear_at;
+
+  task automatic poll_status();
+    logic [31:0] status;
+    while (poll_on) begin
+      status_read(status);
+      if (!status[0] && cyc <= busy_due_to) begin
+        fail($sformatf("%s: busy reads 0 at core edge %0d, with the command still to be applied", no_hit_reason, cyc));
+        busy_due_to = -1;
+      end
+      if (!status[0] && busy_clear_at == NEVER)
+        busy_clear_at = cyc;
+      wait_cfg_cycles(1 + model.below(model.SEQ, 3));
+    end
+    poll_done = 1'b1;
+  endtask
+
+  // Closed boundaries, level-1 word 0 a leaf to the bucket, the rule in lane 0, enable 0
+  task automatic load_catch_all();
+    logic [127:0] rule;
+    int id;
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < 64; n += 2)
+        send_command(p, 8, n, 128'h1, id);
+    for (int p = 0; p < 8; p++)
+      for (int n = 1; n < 64; n += 2)
+        send_command(p, 8, n, 128'h0, id);
+    for (int p = 0; p < 8; p++) begin
+      send_command(p, T_NODE0, 0, {64'h0, 15'h0, 1'b1, 8'(CATCH_BUCKET + p), 40'h0}, id);
+      rule = model.with_parity({1'b1, 33'h1_0000_0000, 33'h1_0000_0000, 8'h0, 16'h0, 16'h0, 14'(100 + p), 1'b0, 6'h0});
+      send_command(p, T_BANK0, CATCH_BUCKET + p, rule, id);
+      for (int l = 1; l < LANES; l++)
+        send_command(p, T_BANK0 + l, CATCH_BUCKET + p, 128'h0, id);
+      send_command(p, T_CONTROL, 0, CONTROL_OFF, id);
+    end
+    sync_commands();
+  endtask
+
+  // after_ack: edge 3 of the fall at S + 7 + after_ack. lead: ns from edge S + 7 to the
+  // next cfg_clk edge, as near as the slot choice allows. hold: edges that sample rst_n
+  // low, 0 for a pulse between two edges.
+  task automatic ack_reset_case(input int p, input int after_ack, input real lead, input int hold);
+    int id;
+    int again;
+    int position;
+    bit stopped;
+    longint slot;
+    longint fall;
+    longint second_slot;
+    real miss;
+
+    stopped = after_ack <= 0;
+    no_hit_reason = $sformatf("partition %0d, before its idle slot", p);
+    model.traffic = TR_FULL;
+    wait_cycles(4);
+    send_command(p, T_CONTROL, 0, CONTROL_ON, id);
+    busy_due_to = NEVER;
+    busy_clear_at = NEVER;
+    poll_on = 1'b1;
+    poll_done = 1'b0;
+    fork
+      poll_status();
+    join_none
+    wait_cycles(30);
+
+    // Idle slot S by the phase of its acknowledge edge
+    slot = cyc + 16;
+    miss = CFG_PERIOD;
+    for (longint s = cyc + 16; s < cyc + 40; s++) begin
+      real distance;
+      distance = cfg_lead(s + 7) - lead;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance < miss) begin
+        miss = distance;
+        slot = s;
+      end
+    end
+    lead = cfg_lead(slot + 7);
+    fall = slot + 4 + after_ack;
+    no_hit_reason = $sformatf("partition %0d, slot S = %0d, edge 3 of the fall at S + %0d, reset over %0d edges, acknowledge %0.2f ns before cfg_clk",
+                              p, slot, 7 + after_ack, hold, lead);
+    $display("core reset ack: %s", no_hit_reason);
+    model.force_idle[0] = slot;
+    if (!stopped)
+      busy_due_to = slot + 7;
+    while (cyc < fall - 1)
+      @(negedge clk);
+    if (cyc != fall - 1)
+      fail($sformatf("testbench passed edge %0d, where the reset was due", fall - 1));
+
+    // The write took slot S, and the reset clears every control register after it
+    position = model.write_position(id);
+    if (position >= 0) begin
+      model.w_known[position] = 1'b1;
+      model.w_known_by[position] = slot + 1;
+    end
+    if (hold == 0) begin
+      core_reset_pulse();
+    end else begin
+      core_reset_fall();
+      wait_cycles(hold);
+      core_reset_rise();
+    end
+    if (stopped) begin
+      again = model.add_write(p, T_CONTROL, 0, CONTROL_ON);
+      model.watch_id[0] = again;
+      model.watch_done[0] = 1'b0;
+    end
+    no_hit_from = model.accept_from;
+    no_hit_to = NEVER;
+
+    // Full load, then the idle slot where a repeated command would land
+    while (cyc < model.accept_from + 120)
+      @(negedge clk);
+    second_slot = cyc + 12;
+    if (stopped) begin
+      busy_due_to = second_slot + 7;
+      no_hit_to = second_slot - 1;
+    end else if (busy_clear_at == NEVER) begin
+      fail($sformatf("%s: busy still reads 1 at core edge %0d, although the acknowledge rose before the reset", no_hit_reason, cyc));
+    end
+    model.force_idle[0] = second_slot;
+    wait_cycles(60);
+    poll_on = 1'b0;
+    wait (poll_done);
+    model.force_idle[0] = -1;
+
+    // Control written again only where the acknowledge stood
+    model.load_percent = 80;
+    model.traffic = TR_RANDOM;
+    sync_commands();
+    if (!stopped) begin
+      no_hit_to = cyc;
+      send_command(p, T_CONTROL, 0, CONTROL_ON, id);
+      sync_commands();
+      wait_cycles(40);
+    end
+    no_hit_from = NEVER;
+    send_command(p, T_CONTROL, 0, CONTROL_OFF, id);
+    sync_commands();
+    model.traffic = TR_OFF;
+    drain();
+    if (stopped) begin
+      if (!model.watch_done[0])
+        fail($sformatf("%s: the repeated command never settled", no_hit_reason));
+      else if (model.watch_lo[0] != second_slot - 1 || model.watch_hi[0] != second_slot + 1)
+        fail($sformatf("%s: partition disabled up to edge %0d and enabled from %0d, expected %0d and %0d around the idle slot after the reset",
+                       no_hit_reason, model.watch_lo[0], model.watch_hi[0], second_slot - 1, second_slot + 1));
+      model.watch_id[0] = 0;
+    end
+  endtask
+
+  // Edge 3 of the fall from S + 6 to S + 19, each at four cfg_clk phases and four reset
+  // lengths
+  task automatic run_core_reset_ack();
+    real leads [4];
+    int holds [4];
+    int count;
+    load_catch_all();
+    leads = '{0.4, 1.4, 2.4, 3.4};
+    holds = '{0, 1, 3, 16};
+    count = 0;
+    for (int after_ack = -1; after_ack <= 12; after_ack++) begin
+      for (int i = 0; i < 4; i++) begin
+        ack_reset_case(count % 8, after_ack, leads[i], holds[(i + after_ack + 1) % 4]);
+        count++;
+      end
+    end
+    check_status_quiet(1'b0, 8'h0);
+  endtask
+
   // Never written, so it starts as the memories do: zeros, ones or random data
   logic [127:0] start_sample;
 
@@ -3545,6 +3762,7 @@ module acl_tb;
         "core_reset": run_core_reset();
         "cfg_reset": run_cfg_reset();
         "stale_ack": run_stale_ack();
+        "core_reset_ack": run_core_reset_ack();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
