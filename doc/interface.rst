@@ -449,7 +449,7 @@ The payload is copied when COMMAND is written, and the staging registers keep th
    * - [1]
      - core_reset_seen
      - R, W1C
-     - Set while the core is in reset or not yet ready. The core becomes ready 16 ``clk`` cycles after it leaves reset, so a core reset pulse of any width sets the bit. Stays set until software writes 1 to this bit. 0 after a config reset, and set again at once if the core is still in reset.
+     - Set while the core is in reset or not yet ready. Ready falls at edge 3 of the ``rst_n`` fall and rises at edge 20 of its rise, and the bit follows it through a two-flop synchronizer, so a STATUS read returns 1 from the fourth ``cfg_clk`` edge after ready falls and a core reset pulse of any width sets the bit. Stays set until software writes 1 to this bit. 0 after a config reset, and set again at edge 5 of the rise if the core is in reset or not yet ready, so a read performed at edge 5 returns 0 and later reads return 1.
    * - [7:2]
      -
      - R
@@ -457,7 +457,7 @@ The payload is copied when COMMAND is written, and the staging registers keep th
    * - [15:8]
      - parity
      - R
-     - Bit 8 + p is the sticky parity flag of partition p, through a synchronizer, so it shows a few ``cfg_clk`` cycles after the partition sets or clears it
+     - Bit 8 + p is the sticky parity flag of partition p. It passes two ``clk`` registers and a two-flop ``cfg_clk`` synchronizer, so a STATUS read returns a change of the flag from the third ``cfg_clk`` edge after the second ``clk`` edge that follows it. The parity synchronizer takes no reset, so a config reset does not change these bits.
    * - [31:16]
      -
      - R
@@ -472,9 +472,14 @@ Commands
 
 Writing COMMAND while busy is 0 copies the staged payload, index, target and partition and sets busy.
 The command reaches the core through a synchronizer, waits for the first slot whose ``rq_valid`` is low, and takes that slot as a write.
-Busy clears once the core's acknowledge for this command has returned through the synchronizers, which takes several ``cfg_clk`` cycles after the slot.
+Busy clears once the core's acknowledge for this command has returned through the synchronizers.
 A lookup presented before that slot sees the old table contents and one presented after it sees the new ones.
-Software must not count on a fixed time for a command and either reads busy or lets its next staging or COMMAND write wait.
+
+The first slot that can carry a command is the one sampled at the fourth ``clk`` edge after the ``cfg_clk`` edge that performs the COMMAND write, and never before edge 9 of the previous command's slot.
+The command takes the first idle slot from then on.
+The core raises its acknowledge at edge 7 of the slot, and the sixth ``cfg_clk`` edge after that is the first to sample busy as 0.
+A synchronizer that resolves late adds one edge to its crossing, so the slot can come at the fifth ``clk`` edge, and busy can read 0 first at the seventh or eighth ``cfg_clk`` edge.
+With no idle slot the command waits without limit, so software either reads busy or lets its next staging or COMMAND write wait.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +502,7 @@ Software must not count on a fixed time for a command and either reads busy or l
      - [127:0], a rule record
      - edge 6
    * - 8
-     - Boundary n = index[4:0] of field index[5] (0 source port, 1 destination port)
+     - Boundary n = index[4:0] of field index[5] (0 source port, 1 destination port), index[7:6] ignored
      - [15:0]
      - edge 2
    * - 9
@@ -543,7 +548,7 @@ Partition ports
 ===============
 
 The partition ``acl_part`` has one clock and all its pins on its pin edge, which faces the top's centre channel.
-Its inputs go straight into registers at edge 1 of the slot, and its outputs are driven from registers at edge 9.
+Its inputs go straight into registers at edge 1 of the slot. ``cd_hit``, ``cd_priority`` and ``cd_rule`` are driven from registers at edge 9, and ``cd_parity_error`` is the flag register itself, which changes at edge 8.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +710,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - Accepted and acknowledged if busy is 0. The write is applied after the core leaves reset, and busy stays 1 until then.
    * - Core reset with a command held by the core but not yet in a slot
      - The core drops its copy, captures the command again after the reset, and applies it then. Busy stays 1 until then, also for a command numbered 0, the number that the reset leaves on the acknowledge.
-   * - Core reset within seven cycles after a command takes its slot
-     - The acknowledge has not been raised yet, so the reset also stops it. The core captures the command again after the reset and applies it, and busy clears only then.
+   * - Core reset whose edge 1 comes no later than edge 5 of the command's slot
+     - The top's registers reset at edge 3 of the fall, no later than edge 7 of the slot, where the acknowledge would rise, so the reset stops it. The core captures the command again after the reset and applies it a second time, and busy clears only then.
+   * - Core reset whose edge 1 comes at edge 6 of the command's slot or later
+     - The acknowledge has been raised and stays raised through the reset until the request falls. Busy clears, the core never applies the command again, and a partition that the command enabled stays disabled until its control is written again.
    * - Any config access while the config logic is in reset
      - Not acknowledged. A request held high through the reset is performed once the port leaves reset, with the staged data, which the reset does not change.
    * - Config reset with a command captured by the core
@@ -716,7 +723,7 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - First COMMAND write after a config reset
      - Performed at edge 9 of the rise, after the four settling cycles, and always applied. Busy clears only after it is applied, never on an acknowledge left over from before the reset, even when a command held by the core carries the same number. A read raised at the same time is performed at edge 5.
    * - Both resets together
-     - A command not applied before the core reset takes effect is lost. ``core_reset_seen`` reads 1 only if the core is still in reset when the config logic leaves its reset.
+     - A command that the core holds when both resets are asserted may be applied once after the resets or lost, and it is never acknowledged, so software repeats it. ``core_reset_seen`` reads 1 only if the core is still in reset or not yet ready when the config logic leaves its reset.
    * - W1C of ``core_reset_seen`` while the core is in reset
      - The bit is set again at once and reads 1.
    * - Equal priorities
@@ -724,4 +731,4 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - A lookup with a parity error and a parity clear at edge 8
      - Slot order decides. A failing lookup in an earlier slot sets the flag and the clear then clears it. A failing lookup in a later slot sets it again.
    * - Parity flag change and a STATUS read
-     - The read returns the flag as synchronized, a few ``cfg_clk`` cycles behind the partition.
+     - The read returns the flag as synchronized, two ``clk`` edges and three ``cfg_clk`` edges behind the partition, as given under STATUS bits.

@@ -90,7 +90,7 @@ Key and rule record
 ===================
 
 The key is packed as below, with the most significant bit first.
-The six reserved bits are ignored.
+The six reserved bits are ignored by the control match and the records, but window select 0 walks key bits [15:0], so there they take part in choosing the bucket.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ We count the edges below as rising edges of the domain's own clock, with edge 1 
    * - Event
      - Edge
    * - ``rst_n`` falls
-     - Top core registers take their reset values at edge 3 and partition registers at edge 4. ``rs_valid`` is low from edge 3.
+     - Top core registers take their reset values at edge 3, except a raised acknowledge as described below, and partition registers at edge 4. ``rs_valid`` is low from edge 3.
    * - ``rst_n`` rises
      - The request register samples its first request at edge 5, and the partitions see it at their input registers at edge 6.
    * - ``cfg_rst_n`` falls
@@ -503,8 +503,8 @@ A core reset alone empties the pipeline, clears partition control (so every part
 It keeps the SRAM contents and the range boundaries, which take no reset and are table state.
 Results registered at edges 1 and 2 of the fall still appear, and every later one is lost.
 A request sampled at edge 1 of the fall or later gets no result, and requests are taken again from edge 5 of the rise.
-A command that the core holds is dropped with the pipeline, but its request is still raised, so the core captures it again once it leaves reset and applies it then, again if it had been applied before.
-Busy stays set until that happens.
+A command that the core holds but has not yet put into a slot is dropped with the pipeline.
+Its request is still raised, so the core captures it again once it leaves reset and applies it then, and busy stays set until that happens.
 A write that has already taken its slot when the reset falls is applied if the edge that applies its target, counted from its slot as in the pipeline table, comes no later than edge 4 of the fall, where the partition registers take their reset values, and it is dropped otherwise.
 For a node memory 1 write, a slot sampled at edge 0 of the fall or earlier is applied, and one sampled at edge 1 or later is dropped.
 With the core reset alone the difference cannot be seen, because the held command is applied again after the reset, but with both resets together a dropped write is lost.
@@ -534,12 +534,20 @@ Before the first core reset after power-up they are undefined.
 The top passes ``cd_priority`` and ``cd_rule`` on only with a hit, so its result ports cannot show these values.
 Every testbench run therefore also drives a partition of its own at its ports, through a reset from power-up, lookups while it is disabled and a reset in mid-traffic, and expects all four outputs at 0 from the second edge that samples ``rst_n`` low.
 
-The core returns the sequence number seven cycles after it inserts the write, once the write has passed every stage that applies a target.
-A core reset that could still stop the write inside a partition therefore also stops the acknowledge, and the command is captured and applied again after the reset.
+The core raises its acknowledge, with the sequence number, at edge 7 of the command's slot, once the write has passed every stage that applies a target and a core reset can no longer stop it inside a partition.
+A core reset whose edge 3 comes no later than edge 7 of the slot (edge 1 of the fall at edge 5 of the slot or earlier) stops the acknowledge.
+The core then captures the command again after the reset and applies it a second time, and busy stays set until that second application is acknowledged.
 The reset clears the returned number to 0 together with the acknowledge, and busy clears only on an acknowledge, so a waiting command that carries 0 is not taken as done.
+
+A core reset whose edge 1 comes at edge 6 of the slot or later finds the acknowledge raised.
+The acknowledge, its number and the core's record that it has served the request then keep their values through the reset until the request falls.
+The config side therefore sees the acknowledge as a level and clears busy, and the core never applies the command again.
+The reset still clears partition control, so a partition that the command enabled stays disabled until software writes its control again.
+From power-up these three registers are known only once the request that the config reset clears has passed the core's synchronizer, three ``clk`` edges after edge 3 of the config reset, so both resets are asserted together at power-up.
 
 A config reset alone leaves lookups running.
 It clears busy, the sequence number and ``core_reset_seen``, but not the staging, command or holding registers, so a command that the core is about to capture never turns into a write of zeros.
+The parity synchronizer takes no reset, so a config reset does not change the parity bits of STATUS.
 Busy reads 1 for four ``cfg_clk`` cycles after the config logic leaves reset (edges 5 to 8 of the rise), so an acknowledge still crossing from before the reset has passed before a new command can be accepted. A reset pulse of any width is therefore safe.
 A command that the core has already captured is still applied but not acknowledged.
 It keeps its place, so it takes the first idle slot, and a command written after the reset takes a later one.
@@ -550,7 +558,9 @@ The first command after a config reset is always applied, and its busy clears on
 All of this holds for several config resets in a row while one command is held.
 
 When both resets are asserted together, each domain follows its own edges.
-A command that was not applied before the core reset took effect is lost, and ``core_reset_seen`` reads 1 only if the core is still in reset when the config logic leaves its own reset.
+A command that the core holds when both resets are asserted may be applied once after the resets or lost, and it is never acknowledged, so software repeats it.
+The core captures it again if edge 5 of the ``rst_n`` rise comes no later than the ``clk`` edge at which the request, dropped at edge 3 of the config reset, leaves the core's synchronizer, so a core reset of four cycles or less applies it and one of eleven cycles or more loses it.
+``core_reset_seen`` reads 1 only if the core is still in reset or not yet ready when the config logic leaves its own reset.
 Software that resets both therefore rewrites partition control and repeats its last commands whatever the bit says.
 
 
@@ -1048,6 +1058,8 @@ Every run also compares ``pt_out`` in every cycle with ``pt_in`` of two cycles b
      - Parity errors injected in partition 2, no flag from unwritten memory or disabled partitions, the clear command, and the flag set again by a failing lookup after the clear. A one-cycle core reset in test mode must stop the failing lookups in the pipeline, so no flag may be set after it, and a core reset then clears every flag.
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic with a command at each phase, range rules across the reset, an access in the first cycle after the reset, and a second command to the same address. After every reset, keys that would hit with a partition's enable alone must miss, memories must be unchanged even where a write was in flight, and short pulses at 16 phases of ``cfg_clk`` check that the core stays not ready for 16 cycles. A W1C of ``core_reset_seen`` while a reset is held must leave the bit set, and one after the reset must clear it. Both resets together then meet a node memory 1 write whose slot lies just before or just after the fall (one offset in every partition, two more in one partition), and the lookup after the reset must see the old word where the write is dropped and the new one where it is applied.
+   * - ``+test=core_reset_ack``
+     - A control write that enables a disabled partition takes its only idle slot at full request load, and a core reset falls with its edge 3 from one cycle before the core's acknowledge to 12 cycles after it, at four ``cfg_clk`` phases and four reset lengths (a pulse between two edges, 1, 3 and 16 cycles). Full load then holds for 120 cycles with STATUS reads every few ``cfg_clk`` cycles, and one idle slot follows. Where the acknowledge had risen, busy must clear and the partition must return no hit, also after the idle slot, until software writes its control again. Where the reset came first, busy must read 1 until the command has been applied again in that idle slot, and the partition must hit from the next slot on.
    * - ``+test=cfg_reset``
      - Config reset alone in mid-traffic with a command at each phase, a command in the first cycle after the reset, and a second command to the same address
    * - ``+test=stale_ack``
@@ -1056,4 +1068,5 @@ Every run also compares ``pt_out`` in every cycle with ``pt_in`` of two cycles b
      - Both resets from power-up, with disabled partitions returning no hit. The run starts the memories and every register without a reset from random data (``+verilator+rand+reset+2``). One partition is then loaded as Table writes requires, and lookups that end on its fully written bucket or with no bucket must raise no parity flag. Eight buckets with only lane 0 written are linked next, and their lookups must set the flag. After a start of all zeros or all ones, whose records all have good parity, the run expects no flag there.
 
 Each level is signed off with the ``signoff`` command and its own configuration, which includes the specification's limits for that level.
-The project's own floorplan and scan check holds the placed databases to the floorplan and scan targets. Scripts for skew and insertion delay across both levels, timing across both levels, scan shift through every chain and a four-state start from reset are planned and not written yet.
+The project's own floorplan and scan check holds the placed databases to the floorplan and scan targets.
+``make signoff`` also runs the project's own scripts on the final databases of both levels: flat timing with skew and insertion delay across both levels, a scan shift simulation through every chain, a four-state start from power-up in which no control output is unknown after reset, and the check that every clock trunk segment lies on its assigned layers.
