@@ -790,3 +790,23 @@ core's. "Not run" means the run stopped before that stage.
      - 0 (route 29.2 min), 0 after the ECO
      - 20,430
      - Eighth pass
+   * - part-route-14
+     - acl_part, commit ea634f1 (part-route-13's flow with the ECO fix of e3f51c7), built from empty folders, 8 threads
+     - sign-off: SIGNOFF PASS
+     - +55.9 (sign-off)
+     - 0
+     - +3.6 (sign-off, worst of all corners)
+     - 0
+     - 0, 0 after the ECO
+     - 20,430
+     - Tenth pass
+   * - top-route-13
+     - acl_top, commit ea634f1 (acl_cmd_sync mended, ECO repair off) on part-route-14's views, built from empty folders, 12 threads
+     - sign-off (whole run)
+     - -46.3 (sign-off, 36 endpoints; +1.2 at global route after repair, -25.8 before)
+     - -544.4 (sign-off)
+     - -3.0 (sign-off, FF, 10 endpoints; -7.8 at global route)
+     - 0
+     - 0 (route 87.6 min); sign-off routing passes
+     - 197,263 (die)
+     - Tenth pass
