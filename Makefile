@@ -165,6 +165,7 @@ scan-shift: part-final top-final
 	$(PYTHON) scripts/scan_shift.py --part $(PART_RES)/6_final.v --top $(TOP_RES)/6_final.v \
 	  --work build/check/scan_shift
 
+# Four-state start, on the RTL
 fourstate:
 	$(PYTHON) scripts/fourstate.py --work build/check/fourstate
 

@@ -1069,4 +1069,4 @@ Every run also compares ``pt_out`` in every cycle with ``pt_in`` of two cycles b
 
 Each level is signed off with the ``signoff`` command and its own configuration, which includes the specification's limits for that level.
 The project's own floorplan and scan check holds the placed databases to the floorplan and scan targets.
-``make signoff`` also runs the project's own scripts on the final databases of both levels: flat timing with skew and insertion delay across both levels, a scan shift simulation through every chain, a four-state start from power-up in which no control output is unknown after reset, and the check that every clock trunk segment lies on its assigned layers.
+``make signoff`` also runs the project's own scripts. On the final databases of both levels they run flat timing with skew and insertion delay across both levels, a scan shift simulation through every chain and the check that every clock trunk segment lies on its assigned layers. On the RTL they run a four-state start from power-up in which no control output is unknown after reset.
