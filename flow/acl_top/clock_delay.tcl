@@ -70,3 +70,94 @@ if { $top_latest < $part_latest } {
   utl::error FLW 9176 "Delay line of $count buffers leaves the top's registers\
     [format %.1f [expr { $part_latest - $top_latest }]] ps early"
 }
+
+# Group delays in front of the group drivers
+#
+# A group of the top's registers that sits close to its tap arrives well
+# before the latest group. The balancing that follows delays such a group
+# behind each of its leaf buffers, and in top-route-13 it put 34 BUFx8 behind
+# the 10 leaves of the south strip's column-3 group, all at the registers'
+# centre (516 to 538 um), which made the top's worst VSS drop there (1.52%).
+# The delay that every register of a group needs goes in front of its group
+# driver instead, one BUFx4 a round, while the group's latest register stays
+# at least one buffer's delay ahead of the top's latest.
+proc group_driver_of { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match clktrunk_group_* [$inst getName]] } {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set group_step 30.0
+set group_count 0
+for { set round 1 } { $round <= 12 } { incr round } {
+  estimate_parasitics -placement
+  set latest [dict create]
+  set top_latest ""
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set latency [expr { [dict get $corners slow] * 1e12 }]
+    if { $top_latest eq "" || $latency > $top_latest } {
+      set top_latest $latency
+    }
+    set driver [group_driver_of $iterm]
+    if { $driver eq "" } {
+      continue
+    }
+    set name [$driver getName]
+    if { ![dict exists $latest $name] || $latency > [dict get $latest $name] } {
+      dict set latest $name $latency
+    }
+  }
+  set early {}
+  dict for {name latency} $latest {
+    if { $top_latest - $latency > $group_step } {
+      lappend early $name
+    }
+  }
+  utl::info FLW 9177 "Group delay round $round: [llength $early] of [dict size $latest] groups\
+    more than [format %.0f $group_step] ps ahead of the latest register ([format %.1f $top_latest] ps)"
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach name $early {
+    set pin [[$block findInst $name] findITerm A]
+    incr group_count
+    set buffer [odb::dbInst_create $block $delay_master clkgroup_$group_count]
+    set net [odb::dbNet_create $block clkgroup_net_$group_count]
+    $net setSigType CLOCK
+    set feed [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] ok x y
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+  }
+}
+utl::info FLW 9178 "$group_count buffers in front of group drivers"

@@ -129,6 +129,13 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_i
 # acl_top_early3, a trial on the clock-tree database of the seventh pass.
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_pre.tcl
+# The key bus is rebuilt as one strong repeater at each column and one
+# half-way between columns (keybus.tcl)
+export ACL_KEYBUS_BUFFER       ?= BUFx12f_ASAP7_75t_SL
+export ACL_KEYBUS_STEP_UM      ?= 80
+# Buffer chains on paths with less setup slack than this at placement are
+# rebuilt the same way (long_hops.tcl)
+export ACL_HOP_SLACK_PS        ?= 80
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_post.tcl
 export ACL_CLOCK_LAYERS        = M6-M7
 export SKIP_INCREMENTAL_REPAIR = 1

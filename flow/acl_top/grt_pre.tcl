@@ -1,6 +1,9 @@
 # Before the top's global routing
 source [file join [file dirname [file dirname [file normalize [info script]]]] common grt_pre.tcl]
 
+source [file join [file dirname [file normalize [info script]]] keybus.tcl]
+source [file join [file dirname [file normalize [info script]]] long_hops.tcl]
+
 # Nets over a partition
 # The partitions abut in two rows, so a net from the north or south strip to
 # the centre channel crosses a partition's 135 um on M7 with no place for a
@@ -99,10 +102,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 960 "$crossing nets cross a partition: triple M7 spacing; $resized drivers resized to BUFx16f, $other_drivers driven by other cells"
-if { $resized } {
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  check_placement
-}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement

@@ -162,7 +162,7 @@ top-cts: top-dpl
 top-grt: top-cts
 	$(STAGE) top-grt --stamp $(TOP_STAMPS)/grt --after $(TOP_STAMPS)/cts \
 	  --outputs $(TOP_RES)/5_1_grt.odb $(TOP_RES)/5_1_grt.sdc \
-	  --inputs flow/common/grt_pre.tcl flow/acl_top/grt_pre.tcl flow/acl_top/grt_post.tcl \
+	  --inputs flow/common/grt_pre.tcl flow/acl_top/grt_pre.tcl flow/acl_top/keybus.tcl flow/acl_top/long_hops.tcl flow/acl_top/grt_post.tcl \
 	  --section $(TOP_CONFIG):routing \
 	  -- $(TOP_ORFS) do-5_1_grt
 
