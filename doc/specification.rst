@@ -814,6 +814,11 @@ The centre channel keeps the key bus, the merge and the tag line.
 The longest one-cycle hop is the key bus from the request register in the west strip to the input registers of the far column, about 550 um.
 That hop, the level-2 address path, the final merge across four columns and the west-to-east routing load are the first things to read after placement and global route.
 
+The key bus is buffered by plan, not by the placer's repair, whose chains of small buffers every 45 um cost about 1.2 ps/um at SS.
+Each bit leaves its inverter beside the request register and runs along the channel through BUFx12f repeaters, one at each column's pins, which drives the two partitions there and the next column, and one half-way between columns, so no wire between repeaters is longer than about 80 um.
+Later repair may resize these repeaters and delay a bit into column 0, where it arrives early, but adds no buffer along the chain.
+Every other chain of buffers longer than 160 um on a path with less than 80 ps of setup slack after placement is rebuilt in the same way, which takes in the final merge from column 0's pair registers, near the middle of the channel, to the result register at the east pins.
+
 
 Clock tree
 ==========
@@ -828,6 +833,8 @@ Inside a partition the trunk above the leaf buffers runs on M5 and M6, and no tr
 
 A partition's registers are clocked its insertion delay after its clock pin, 345.8 ps at SS in part-route-5 (the mean over its registers, with the grade's derates and the pin driven by a BUFx8).
 The register trunk therefore starts with a delay line, which the flow lengthens a buffer at a time until the top's latest register group is no earlier than the latest partition at SS, and the groups are then levelled to within 11 ps.
+A group that is more than 30 ps ahead of the top's latest register is first delayed as a whole, by buffers in front of its group driver, and the balancing then levels the gates and leaves below it.
+Balanced leaf by leaf alone, the strip groups near their taps got a chain of three or four BUFx8 behind every leaf, all standing among the registers, and 34 of them at the east end of the south strip made the top's worst drop on VSS.
 For example, in trial top-trunk-1 five buffers brought the top's registers to a mean of 615 ps at SS, and the partitions' registers came out between 12 ps before and 14 ps after that mean.
 Timing across both levels checks the result at SS and FF.
 A clock-routing report lists every trunk segment with its layers and shows that each lies on its assigned pair.

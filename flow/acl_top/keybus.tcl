@@ -145,7 +145,7 @@ dict for {root_name root} $roots {
 
   # The bit's inverter moves beside the register that drives it, and the
   # buffers between them go. An INVx1 or INVx2 there, which drove the first
-  # 80 um at 200 ps of slew in trial kb4, becomes an INVx4 of its own
+  # 80 um at 200 ps of slew in trial top-grt-14d, becomes an INVx4 of its own
   # threshold voltage.
   set driver_inst [$driver getInst]
   if { [keybus_is_inverter $driver_inst] } {
@@ -263,7 +263,7 @@ dict for {root_name root} $roots {
   keybus_drop_empty $old_nets
 
   # The chain is held from later repair, whose long-wire buffering put a
-  # BUFx12f between every two of its repeaters in the first trial (kb2). The
+  # BUFx12f between every two of its repeaters in trial top-grt-14b. The
   # net into the west column stays free, so that hold repair can delay the
   # bit there.
   foreach tap $taps {

@@ -4,7 +4,7 @@
 # chain of BUFx4f every 45 um, which placement repair builds for every long
 # net: the final merge runs from column 0's pair registers (x = 317 um) to
 # the result register at the east pins in one cycle, and in the key-bus
-# trial kb4 its chains of 2 and 5 BUFx4f took 290 ps of its 830 ps. Each such
+# trial top-grt-14d its chains of 2 and 5 BUFx4f took 290 ps of its 830 ps. Each such
 # chain on a path with less than ACL_HOP_SLACK_PS of setup slack at SS is
 # rebuilt as BUFx12f repeaters every ACL_KEYBUS_STEP_UM, the first beside the
 # chain's driver, as on the key bus. The nets between the new repeaters are
