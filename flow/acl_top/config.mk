@@ -149,28 +149,22 @@ export GRT_CAP_MARGIN          = 20
 export GRT_MAX_BUFFER_PERCENT  = 60
 
 # eco stage
-# top-route-11 left 62 pins over the slew limit at SS, the key bus into
-# column 3 31 ps short at SS, 12 pass-through inputs up to 8.6 ps short of
-# hold at FF, and 13 router violations, twelve of them M6 wire ends against
-# column 3's blockage. The ECO repairs slew, setup and hold with both
-# corners loaded, and routes the violation nets again with the M7 keep-outs
-# of the floorplan, which a database routed before them gets here. With two
-# corners loaded the port budgets take another reference register than
-# sign-off's one corner does, and top-route-11 read -1.1 ps of hold here
-# against sign-off's -8.6 ps. The hold margin covers that 7.5 ps.
-# The repair is off: on a routed top its 523 buffers went into the full
-# strips, and the router stopped at 191 violations there after 64 passes,
-# so the stage hands the routed database on unchanged.
-export ECO_APPLY        = 0
+# top-route-14 left 62 pins of the key bus's held segments over the slew
+# limit at SS, each slowed by its own wire (up to 119.7 ps, about the same at
+# FF), and 15 pass-through inputs up to 8.9 ps short of hold at FF. The top's
+# ECO (eco.tcl) splits such a segment with a repeater at its middle and
+# repairs hold, in one session at FF: with only the fast corner loaded, the
+# port budgets take the same reference register as sign-off's FF run. The
+# flow's full repair stays out, since on top-route-12 its 523 buffers went
+# into the full strips and the route stopped at 191 violations there.
+export ECO_APPLY              = 1
 export ECO_REROUTE_VIOLATIONS = 1
-export ECO_PRE_TCL      = $(TOP_FLOW_DIR)/edge_keepouts.tcl
-export ECO_CORNERS      = slow fast
-export ECO_REPAIRS      = design setup hold
-export ECO_CHECK_CORNER = fast
-export ECO_SLEW_MARGIN  = 20
-export ECO_CAP_MARGIN   = 20
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 12
+export ECO_PRE_TCL            = $(TOP_FLOW_DIR)/edge_keepouts.tcl
+export ECO_CORNERS            = fast
+export ECO_REPAIRS            = segments hold
+export ECO_CHECK_CORNER       = fast
+export ECO_SEGMENT_SLEW_PS    = 80
+export ECO_HOLD_MARGIN        = 4
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

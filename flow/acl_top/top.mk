@@ -175,12 +175,12 @@ top-route: top-grt
 top-eco: top-route
 	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_WORK)/logs/eco.log \
-	  --inputs flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
+	  --inputs flow/acl_top/eco.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_noeco.odb ] || [ $(TOP_STAMPS)/route -nt $(TOP_RES)/5_route_noeco.odb ]; then \
 	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_noeco.odb; fi && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
 	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER)"
 

@@ -1,0 +1,295 @@
+# ECO on the routed top
+#
+# The flow's own ECO (flow/common/eco.tcl) with the top's repairs. Its
+# design repair put 523 buffers into the full strips of top-route-12 and the
+# route did not close there, so the top repairs only what its sign-off
+# misses and where there is room: the key-bus and long-hop segments whose
+# wire alone breaks the slew limit get a repeater at their middle, and hold
+# is repaired at the corner of the check. The unchanged cells stay where they
+# are and keep their wires.
+source $::env(SCRIPTS_DIR)/util.tcl
+# One corner a session where ECO_CORNERS names it. The port budgets take
+# their reference register from the clock arrivals of the corners loaded
+# (at_mean_arrival), so only with sign-off's one corner do the ports'
+# hold checks compare with sign-off's.
+if { [env_var_exists_and_non_empty ECO_CORNERS] } {
+  set ::env(CORNERS) $::env(ECO_CORNERS)
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route_noeco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists ECO_PRE_TCL
+
+# The committed constraints with the built tree, as sign-off reads them
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ACL_SDC_FILE)
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Parasitics extracted in a session of their own (eco_extract.tcl), read for
+# each corner. One set of extraction rules serves every corner of this kit.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 20 -format end
+
+# The repair is applied only where ECO_APPLY is 1. Otherwise the stage
+# reports what it would repair and hands the routed database on unchanged.
+if { ![env_var_equals ECO_APPLY 1] } {
+  utl::warn FLW 954 "ECO_APPLY is not 1: the routed database is handed on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_route_noeco.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Cells, masters and places before the repair. The hook before global
+# routing can resize drivers and legalize again, so a cell can move before
+# the repair starts.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+
+# Global route of the whole database, for the router's state and guides. The
+# repairs run inside an incremental global route, which gives each net that
+# they change guides of its own. Box guides over each net's pins on M2 to M5
+# crowded those layers instead, and the router took six passes of over 15
+# minutes each and still had 46 violations (part-eco-2).
+# Where ECO_REROUTE_VIOLATIONS is 1, the nets of the route's own last
+# violations are routed again too, with guides of their own from the
+# incremental global route like the repaired nets.
+set reroute [dict create]
+set marker_nets 0
+set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $handle] \n] {
+  if { ![env_var_equals ECO_REROUTE_VIOLATIONS 1] || ![regexp {^\s*srcs:} $line] } {
+    continue
+  }
+  foreach source [lrange [split [string trim $line]] 1 end] {
+    if { [string match net:* $source] } {
+      set net [$block findNet [string range $source 4 end]]
+      if { $net eq "NULL" } {
+        utl::error FLW 955 "Net of a route violation not found: $source"
+      }
+      dict set reroute [$net getName] $net
+      incr marker_nets
+    }
+  }
+}
+close $handle
+
+# Non-default rules off
+# The tree's nets keep the double spacing of their rule in the routed wires,
+# but read back, their pin escapes on M1 and M2 break that spacing to the
+# rails, and the router started from 498 violations on the unchanged
+# partition (part-drt-0). Sign-off's rules are the kit's, so the rules are
+# taken off before the global route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
+
+source_env_var_if_exists FASTROUTE_TCL
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental
+
+# Repairs
+# The held key-bus and long-hop segments run on M2 to M4 in places, and a
+# segment of 78 um with 2.7 kohm of wire read 117 ps of slew at the next
+# repeater whatever the corner (top-route-14). Each segment whose load sees
+# more than ECO_SEGMENT_SLEW_PS gets a repeater of the same master half-way,
+# and both halves are routed again.
+set repairs [expr { [env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : {segments hold} }]
+utl::info FLW 957 "ECO corners: $::env(CORNERS); repairs: $repairs"
+if { "segments" in $repairs } {
+  set split_count 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(keybus|hop)_[0-9]+$} [$inst getName]] } {
+      continue
+    }
+    set load [$inst findITerm A]
+    set pin [sta::db_pin_to_sta $load]
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew <= $::env(ECO_SEGMENT_SLEW_PS) } {
+      continue
+    }
+    set net [$load getNet]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [$inst getLocation] to_x to_y
+    $net setDoNotTouch 0
+    incr split_count
+    set buffer [odb::dbInst_create $block [$inst getMaster] eco_split_$split_count]
+    set half [odb::dbNet_create $block eco_split_net_$split_count]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half
+    $load connect $half
+    $buffer setLocation [expr { ($from_x + $to_x) / 2 }] [expr { ($from_y + $to_y) / 2 }]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 964 "$split_count key-bus and long-hop segments split"
+}
+if { "hold" in $repairs } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+}
+
+# Legalize the new, resized and moved cells only. A cell that changed only
+# its threshold voltage keeps its place and its wires, because the kit's Vt
+# flavours differ only in their implant layers.
+set changed {}
+set vt_swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set same_cell 0
+  set vt_swap 0
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] old_master location orient
+    set in_place [expr { $location eq [$inst getLocation] && $orient eq [$inst getOrient] }]
+    set same_cell [expr { $in_place && $old_master eq $master }]
+    set vt_swap [expr { $in_place && !$same_cell
+      && [regsub {_ASAP7_75t_[A-Z]+$} $old_master ""] eq [regsub {_ASAP7_75t_[A-Z]+$} $master ""] }]
+  }
+  if { $same_cell || $vt_swap } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+    incr vt_swaps $vt_swap
+  } elseif { ![[$inst getMaster] isBlock] } {
+    lappend changed $inst
+  }
+}
+utl::info FLW 950 "[llength $changed] cells added, resized or moved, $vt_swaps swapped in Vt only"
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Supply pins of the new cells
+global_connect
+
+# Nets routed again: those of the route's violations (above) and every net
+# on a cell that was added, resized or moved. In top-eco-11 and top-eco-12
+# the hook before global routing had moved 77 cells by legalizing around
+# resized drivers, their nets kept wires to the old places, and the router
+# stopped on one of them (DRT-0206, a pin not visited).
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+
+# The changed nets lose their wires, and the incremental global route gives
+# them their guides.
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+utl::info FLW 951 "[dict size $reroute] nets routed again, $marker_nets of them from the route's violations"
+
+# With nothing changed the routing stands as it is
+if { [dict size $reroute] == 0 } {
+  utl::info FLW 953 "Nothing changed: the routing stands as it is"
+  if { [env_var_exists_and_non_empty FILL_CELLS] } {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty dbProcessNode] } {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+# The router can stop on a pin without an access point (DRT-1231), on nets
+# that the repair did not touch. Such a pin's net loses its wire too and the
+# route runs again, up to three times.
+proc eco_detailed_route { block route_args } {
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set text [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { ![llength $pins] } {
+      error $message
+    }
+    foreach { - pin } $pins {
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr { $split - 1 }]]
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {"\\" ""} $name]]
+      }
+      if { $inst eq "NULL" } {
+        utl::error FLW 961 "Instance of $pin not found after DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 962 "Route attempt $attempt stopped on $pin without an access point: net [$net getName] routed again"
+    }
+  }
+  utl::error FLW 963 "The ECO route stopped on pins without access points three times"
+}
+eco_detailed_route $block $route_args
+if { ![design_is_routed] } {
+  utl::error FLW 956 "Nets left unrouted after the ECO route"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+if { [env_var_exists_and_non_empty FILL_CELLS] } {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Figures after the ECO, extracted once the database is written
+source [file join [file dirname [file dirname [file normalize [info script]]]] common via_resistance.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
