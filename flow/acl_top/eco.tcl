@@ -99,8 +99,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
 
+# Of the hook before global routing, only the clock layers: the top's hook
+# also builds the key bus and the long hops, which stand in the routed
+# database already.
 source_env_var_if_exists FASTROUTE_TCL
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+source [file join [file dirname [file dirname [file normalize [info script]]]] common grt_pre.tcl]
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 

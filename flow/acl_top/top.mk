@@ -175,7 +175,7 @@ top-route: top-grt
 top-eco: top-route
 	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_WORK)/logs/eco.log \
-	  --inputs flow/acl_top/eco.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
+	  --inputs flow/acl_top/eco.tcl flow/common/grt_pre.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_noeco.odb ] || [ $(TOP_STAMPS)/route -nt $(TOP_RES)/5_route_noeco.odb ]; then \
 	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_noeco.odb; fi && \
