@@ -116,17 +116,20 @@ global_route -start_incremental
 set repairs [expr { [env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : {segments hold} }]
 utl::info FLW 957 "ECO corners: $::env(CORNERS); repairs: $repairs"
 if { "segments" in $repairs } {
-  set split_count 0
+  set slow_loads {}
   foreach inst [$block getInsts] {
     if { ![regexp {^(keybus|hop)_[0-9]+$} [$inst getName]] } {
       continue
     }
-    set load [$inst findITerm A]
-    set pin [sta::db_pin_to_sta $load]
+    set pin [get_pins [$inst getName]/A]
     set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-    if { $slew <= $::env(ECO_SEGMENT_SLEW_PS) } {
-      continue
+    if { $slew > $::env(ECO_SEGMENT_SLEW_PS) } {
+      lappend slow_loads $inst
     }
+  }
+  set split_count 0
+  foreach inst $slow_loads {
+    set load [$inst findITerm A]
     set net [$load getNet]
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -151,7 +154,7 @@ if { "segments" in $repairs } {
     $buffer setPlacementStatus PLACED
     $net setDoNotTouch 1
   }
-  utl::info FLW 964 "$split_count key-bus and long-hop segments split"
+  utl::info FLW 965 "$split_count key-bus and long-hop segments split"
 }
 if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
