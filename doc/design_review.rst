@@ -125,7 +125,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-22
      - The key bus from the request register in the west strip to the partitions of column 3 is about 570 um and takes 687 ps through 14 repeaters (1.21 ps/um) at SS with the derate. With the request register levelled with the partitions' registers the hop keeps about 4 ps, and in top-route-4b it misses by 4.1 ps at sign-off and by 42.9 ps in flat timing.
      - high
-     - Not fixed yet. Either the west group is clocked about 25 ps early, with the reason written in the trunk script (its inputs keep 114.6 ps of setup at SS at sign-off), or the key bus gets a stage before the far columns, which takes the latency from 12 to 13 cycles, within the bound of 17. A trial that balanced the request register's groups 35 ps ahead of the rest (top-cts-7a) gained only 10 ps at global route (-36.6 against -46.9 ps), because the request register's clock gate then missed its enable setup by 19 ps on placement estimates, and it cost 7 ps of hold. The lead alone is not enough. Flat timing of the release (top-route-7 with part-route-7, -33.1 ps) then showed where the key bus loses most: inside the partition each ``lk_data`` bit passes its input buffer and five hold buffers (175 ps at SS) before ``u_slot/stage1_data``, because the partition's constraints give ``lk_*`` a minimum input delay of 0 against its mean clock arrival while ``stage1_data`` is clocked behind a gate and two balancing buffers. At FF the key bus reaches column 0 about 20 ps after the mean arrival and the other columns 92 ps or more after it, so the partition's constraints now give ``lk_*`` a minimum input delay of 50 ps, and the top's hold check at the partition pins holds the key bus to it, with the views' derated checks (row DR-26). In part-route-8 the tree-stage hold repair took 1,696 buffers instead of 2,182 and sign-off setup rose from +34.0 to +55.9 ps. The shift-mode constraints now give ``lk_*`` the same 50 ps (they gave 0, and shift-mode hold missed on 145 ``lk_data`` endpoints by up to 46.3 ps at SS). Flat timing has not been run on the new pair. Read at global route in the seventh pass, the 100 ps are the derates on clock paths that share nothing: the register trunk and the partition trunk leave the pin through root buffers of their own, so the check removes no reconvergence pessimism, and the late launch path (667 ps) and the early capture path to the partition's registers (about 557 ps) differ by about 0.17 of their length. Global routing by layer resistance took the key bus into column 3 from -78.0 to -32.5 ps before repair on the same tree, and top-route-11 reads -3.0 ps after the repair at global route (top-route-10: -26.7). Routed, top-route-12 reads -28.0 ps at sign-off. One shared root and centre buffer for both trunks (top-cts-12a) gave the worst key-bus path 25.5 ps of reconvergence credit on placement estimates, but after the repair at global route it read -3.8 ps against top-route-12's -0.3 ps, because balancing put column 3's clock pins 19 ps later and the register trunk's delay line overshot by 26.5 ps; it was not adopted. top-route-13, the same top flow on part-route-14, reads +1.2 ps after the repair at global route and -46.3 ps at sign-off (flat timing -48.2 ps), so the repair at global route leaves this path no margin for the detailed route.
+     - Fixed in the top's flow. Each key-bus bit is buffered by plan before global routing: its inverter stands beside the request register, BUFx12f repeaters stand at each column's pins and half-way between, so no wire between them is longer than about 80 um, and later repair adds no buffer along the chain. The placer's repair had built chains of BUFx4f every 45 um, at about 1.2 ps/um. Other buffer chains longer than 160 um on paths with less than 80 ps of setup slack after placement, such as the final merge, are rebuilt the same way. The partition's constraints give ``lk_*`` a minimum input delay of 50 ps (DR-27), so the partition's input path needs fewer hold buffers than with 0. Useful skew on the request register was not taken, because it is a port register, which sign-off's clock check holds within 47.6 ps of the mean arrival. A key-bus stage, which would take the latency from 12 to 13 cycles, was not needed. The key bus into column 3 kept +98.5 ps at global route in trial top-grt-14f and keeps +100.9 ps at sign-off in top-eco-15, where the whole top meets setup by 28.7 ps at SS and flat timing by 24.0 ps.
      - Sign-off setup at SS, flat timing of the key hop
    * - DR-23
      - Hold repair puts the pass-through inputs' hold buffers at the pin end, in the west strip, before the port buffer, and the stage-2 output inverter is not held with its register (``pt_out[242]``: register at 523.2 um, inverter 16 um away, then two repeaters to the output buffer at the pin). Of the 81 pins over the slew limit in top-route-4b, 36 are on pass-through inputs (worst 160.9 ps at ``hold15716/A`` of ``pt_in[454]``) and 14 on pass-through outputs.

@@ -8,8 +8,9 @@ Lookups enter on the west edge and results leave on the east edge exactly 12 cyc
 The parser's 640-bit header bus crosses the block from west to east in two register stages, and tables are loaded through a register port on ``cfg_clk`` at 250 MHz on the north edge.
 The ports, registers and transfer rules are given in the Noatak-ACL interface, and this note adds what the chip's floorplan, clock tree, power grid and test need.
 
-This note describes release 1.0, whose runs are part-route-7 and top-route-7, and the block is not signed off.
-The top's run meets setup and hold but is open on slew (87 pins), clock slew (4 pins), IR drop (2.57%) and one router violation, and the partition's run on four router violations at SRAM pins and a 2.8 ps hold miss.
+This note describes the layout that is handed off: the partition part-route-14 and the top top-eco-15, which is top-route-14 with the top's ECO applied to its routed database (commit c087564).
+The partition is signed off.
+The top is not, since its sign-off run is open on 40 pins over the slew limit at SS, on long nets between the strips, and passes every other check, setup and hold among them.
 Every timing figure below comes from those sign-off runs and is an estimate, because the SRAM paths inside the partitions rest on the macros' typical-only views with a 10% derate, and the top is timed on the partitions' views.
 
 
@@ -18,7 +19,7 @@ Ports
 
 Every port budget is the external delay from the block's mean clock arrival at its port registers, as a maximum, and every minimum delay is 0.
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 10 fF.
-Pin positions are those of top-route-7, measured from the block's lower-left corner.
+Pin positions are those of top-eco-15, measured from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +60,25 @@ Pin positions are those of top-route-7, measured from the block's lower-left cor
      - in
      -
      -
-     - M5, x = 337.6 and 165.2
+     - M5, x = 337.6 and 163.7
    * - north
      - ``rst_n``, ``cfg_rst_n``
      - in
      - none
      - asynchronous
-     - M5, x = 307.8 and 99.8
+     - M5, x = 307.8 and 98.1
    * - north
      - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - in
      - ``cfg_clk``
      - 1.6 ns
-     - M5, x = 11.7 to 22.9
+     - M5, x = 11.7 to 23.5
    * - north
      - ``cfg_ack``, ``cfg_rdata[31:0]``
      - out
      - ``cfg_clk``
      - 1.6 ns
-     - M5, x = 22.1 to 167.1
+     - M5, x = 24.2 to 167.1
    * - north
      - ``scan_en``, ``test_mode``
      - in
@@ -101,7 +102,7 @@ Clocks
 
 The budgets above follow the mean arrival of each clock at the top's own registers, so the chip's tree must treat each clock pin as a sink with the insertion delay below.
 A chip register that launches into the block or captures from it then sees the same edge as the block's port registers, and has the whole budget for its clock-to-output and wire.
-The figures are the mean clock arrivals of the sign-off run top-route-7, in mode ``func``, with the grade's derates applied, and they are estimates.
+The figures are the mean clock arrivals of the sign-off run of top-eco-15, in mode ``func``, with the grade's derates applied, and they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -111,20 +112,20 @@ The figures are the mean clock arrivals of the sign-off run top-route-7, in mode
      - ``clk``
      - ``cfg_clk``
    * - SS (0.63 V, 100 C)
-     - 527.9 ps
-     - 337.7 ps
+     - 547.0 ps
+     - 344.3 ps
    * - TT (0.70 V, 25 C)
-     - 403.2 ps
-     - 248.0 ps
+     - 418.7 ps
+     - 251.3 ps
    * - FF (0.77 V, 0 C)
-     - 332.9 ps
-     - 196.8 ps
+     - 345.5 ps
+     - 198.5 ps
 
 Port skew is the largest distance of a port register's arrival from the mean, against sign-off's bar of 47.6 ps.
-For ``clk`` it is 20.4 ps at SS in top-route-7, and sign-off passes it at every corner.
+For ``clk`` it is 27.3 ps at SS in top-eco-15, and sign-off passes it at every corner.
 In ``shift`` both pins run at 100 MHz on the same trees.
 
-The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, but for ``clk`` they do not follow the registers' arrivals (205.4 and 233.0 ps at SS, rising, in release 1.0, against a mean of 527.9 ps). Why the tool writes these values was not traced.
+The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, but for ``clk`` they do not follow the registers' arrivals (228.6 and 247.6 ps at SS, rising, in the view of top-eco-15, against a mean of 547.0 ps). Why the tool writes these values was not traced.
 The chip's tree should be balanced to the table above, not to those arcs.
 
 
@@ -185,17 +186,17 @@ The static IR drop limit of 2% per rail is shared as 0.5% inside a partition and
      - Measured
      - Run
    * - Power at the workload (TT, ``+test=workload``)
-     - 453.5 mW, of which 424.4 mW in the partitions' SRAM macros
-     - top-route-7
+     - 452.6 mW, of which 424.3 mW in the partitions' SRAM macros
+     - top-eco-15
    * - Power of one partition at the workload
-     - 53.05 mW, of which 51.69 mW in its SRAM macros
-     - part-route-7
+     - 53.04 mW
+     - part-route-14
    * - Partition IR drop, worst rail (limit 0.5%)
-     - 0.33%
-     - part-route-7
+     - 0.343%
+     - part-route-14
    * - Top IR drop, VDD and VSS (limit 1.5%)
-     - 2.57% and 2.56%, open
-     - top-route-7
+     - 1.46% and 1.48%
+     - top-eco-15
 
 The SRAM macros' power is what their Liberty states, so the power and drop figures are estimates.
 
@@ -206,7 +207,7 @@ Scan
 The block is full scan with 88 chains, each with its own port pair.
 Chains 0 to 79 belong to the partitions (ten each, partition p on bits 10p to 10p + 9), chains 80 to 86 to the top on ``clk`` and chain 87 to the top on ``cfg_clk``.
 No chain holds more than 400 flops, and none mixes clocks.
-The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/check_floorplan.py and scripts/scan_shift.py on part-route-7 and top-route-7).
+The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/check_floorplan.py and scripts/scan_shift.py on part-route-14 and top-eco-15).
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,7 @@ Views
 =====
 
 ``make handoff`` writes the views into build/handoff/ from the routed databases of both levels, and its MANIFEST.tsv lists every file with its level, kind, corner or mode, source database with its SHA-256, the commit of the checkout and its size.
-The views of release 1.0 were written from part-route-7 and top-route-7 (manifest of commit 77abd09, 30 views).
+The views handed off were written from part-route-14 and top-eco-15 (30 views, manifest of the checkout of commit c087564 with this pass's records not yet committed, which the manifest marks as modified).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +266,7 @@ The views of release 1.0 were written from part-route-7 and top-route-7 (manifes
 
 The SDC files take their clock reference from the sign-off tool's ``at_mean_arrival`` procedure, which returns the register clock pin nearest the mean arrival as ``-reference_pin``, so a chip-level run needs that procedure or a fixed reference pin in its place.
 The top's Liberty views are written on the partition views of the same hand-off, which include the partition's routed wire parasitics.
-The partition views that top-route-7 was built and signed off with were written the same way, one corner a session from the routed partition with its extracted parasitics.
+The partition views that top-eco-15 was built and signed off with were written the same way, one corner a session from the routed partition with its extracted parasitics.
 
 
 Estimates

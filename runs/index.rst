@@ -810,3 +810,83 @@ core's. "Not run" means the run stopped before that stage.
      - 0 (route 87.6 min); sign-off routing passes
      - 197,263 (die)
      - Tenth pass
+   * - top-grt-14a
+     - acl_top, trial: key bus rebuilt with a repeater every 160 um, on top-route-13's clock-tree database
+     - global route with repair
+     - -5.5 (flow's report after repair)
+     - -14.1
+     - -12.9 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-grt-14b
+     - acl_top, trial: key bus rebuilt every 80 um, not held from repair
+     - global route with repair
+     - +0.8 (flow); key bus into column 3 +12.3
+     - 0
+     - -9.8 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-cts-14c
+     - acl_top, trial: as 14b, strip groups delayed in front of their group drivers (32 buffers, balancing 431 to 165)
+     - global route with repair
+     - +3.6 (flow)
+     - 0
+     - -9.8 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-grt-14d
+     - acl_top, trial: as 14c, key-bus chain held from repair
+     - global route with repair
+     - +2.8 (flow); key bus into column 3 +50.4, final merge -7.3
+     - 0
+     - -10.2 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-grt-14e
+     - acl_top, trial: as 14d, a repeater beside each bit's driver
+     - stopped in the incremental route after repair (153 repeaters spread up to 67.7 um by the legalizer)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-grt-14f
+     - acl_top, trial: as 14d, inverters beside their registers, INVx1 to INVx4, long hops rebuilt (15 chains)
+     - global route with repair
+     - +9.5 (flow); key bus into column 3 +98.5
+     - 0
+     - -10.4 (global route)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-route-14
+     - acl_top, commit 49bad46 (top-grt-14f's flow) on part-route-14's views, from top-route-13's placement, 12 threads
+     - sign-off, stopped after its timing checks
+     - +28.1 (sign-off; key bus into column 3 +106.9; +9.5 at global route after repair)
+     - 0
+     - -8.9 (sign-off, FF, 15 endpoints)
+     - 0
+     - 0 (route 87.6 min)
+     - 197,263 (die)
+     - Eleventh pass
+   * - top-eco-15
+     - acl_top, commit c087564: ECO on top-route-14 (205 segments split, 36 hold buffers)
+     - sign-off (whole run)
+     - +28.7 (sign-off; key bus +100.9, final merge +42.3)
+     - 0
+     - +0.1 (sign-off, FF)
+     - 0
+     - 0 (ECO route about 20 min)
+     - 197,263 (die)
+     - Eleventh pass
