@@ -2,14 +2,14 @@
 #
 # Past the key bus, the tightest paths of the top are long hops through a
 # chain of BUFx4f every 45 um, which placement repair builds for every long
-# net: the final merge runs from column 0's pair registers (x = 317 um) to
-# the result register at the east pins in one cycle, and in the key-bus
-# trial top-grt-14d its chains of 2 and 5 BUFx4f took 290 ps of its 830 ps. Each such
-# chain on a path with less than ACL_HOP_SLACK_PS of setup slack at SS is
-# rebuilt as BUFx12f repeaters every ACL_KEYBUS_STEP_UM, the first beside the
-# chain's driver, as on the key bus. The nets between the new repeaters are
-# held from later repair; the driver's net and the last repeater's net stay
-# free, for hold buffers and for the other loads there.
+# net. The final merge runs from column 0's pair registers (x = 317 um) to
+# the result register at the east pins in one cycle, and in trial
+# top-grt-14d its chains of 2 and 5 BUFx4f took 290 ps of its 830 ps. Each
+# such chain on a path with less than ACL_HOP_SLACK_PS of setup slack at SS
+# is rebuilt as BUFx12f repeaters every ACL_KEYBUS_STEP_UM or less, the first
+# beside the chain's driver. The nets between the new repeaters are held
+# from later repair. The driver's net and the last repeater's net stay free,
+# for hold buffers and for the other loads there.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
