@@ -26,8 +26,8 @@ every 45 um, 727 ps in all for 560 um::
    1.3423 ^ load_slew3728/Y (BUFx3_ASAP7_75t_SL)        x = 595.2 um
    1.3443 ^ g_part[7].u_part/lk_data[131] (acl_part)    slack -46.3 ps
 
-The chain is the placement repair's long-wire buffering, which puts its
-smallest strong buffer every 45 um and costs about 40 ps a stage at SS. The
+The chain is the placement repair's long-wire buffering, which puts a
+BUFx4f about every 45 um and costs about 40 ps a stage at SS. The
 repair at global route then has nothing left to gain on it, so the path
 leaves global route with no margin (+1.2 ps in the flow's report) and the
 detailed route's detours decide the sign-off figure. The other choices named
@@ -46,8 +46,9 @@ slack after placement, which takes in the final merge from column 0's pair
 registers (x = 317 um) to the result register at the east pins
 (``rs_rule_id[11]``, the next worst endpoint of top-route-13 at -2.2 ps).
 
-Trials from top-route-13's flow, each a global route with its repair on the
-same placement. The column-3 figure is the worst key-bus endpoint into
+Trials on top-route-13's placement, each a global route with its repair:
+top-grt-14a and 14b on top-route-13's clock tree, the others on the tree of
+top-cts-14c. The column-3 figure is the worst key-bus endpoint into
 column 3, timed at SS on a fresh global route of the repaired database (a
 script of its own, not the flow's report):
 
@@ -107,20 +108,19 @@ sits among the clock buffers of the south strip's column-3 group
 stands close to its tap, so its leaves arrived well before the latest
 register group, and the balancing, which delays each leaf behind its own
 leaf buffer by a BUFx8 at the centre of its registers, a round at a time,
-gave each of the 10 leaves a chain of three or four. Within 12 um of the
-point stand 34 balancing BUFx8, 10 leaf buffers and the group's own
-buffers, all between x = 516 and 538 um, and the balancing drew 431 buffers
-in all.
+gave each of the 10 leaves a chain of three or four. Between x = 508 and
+548 um of the strip stand 34 balancing BUFx8 and the group's 10 leaf
+buffers, and the balancing drew 431 buffers in all.
 
 clock_delay.tcl now delays such a group as a whole first: while a group's
 latest register is more than 30 ps ahead of the top's latest, a BUFx4 goes
 in front of its group driver. The per-leaf balancing then levels what is
 left. In top-cts-14c the group delays took 32 buffers and the balancing 165
-(431 before). A drop analysis with OpenROAD's ``analyze_power_grid`` on the global-route
-databases (a scratch script, not committed), with the feed points and layer
-resistances of the top's sign-off configuration, each instance's power taken
-by name from top-route-13's sign-off power report, and clock buffers and new
-cells at the median of their cell, read:
+(431 before). A drop analysis with OpenROAD's ``analyze_power_grid`` on the
+global-route databases (a scratch script, not committed), with the feed
+points and layer resistances of the top's sign-off configuration, each
+instance's power taken by name from top-route-13's sign-off power report,
+and clock buffers and new cells at the median of their cell, read:
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +181,10 @@ into the full strips and its route did not close.
    [INFO FLW-0951] 482 nets routed again, 0 of them from the route's violations
 
 Its route went 2,555, 43, 21 and 0 violations in about 20 minutes, and the
-check at FF after it read +2.1 ps of hold. The first
-attempts of the stage stopped on two faults of the new script, fixed in
-1f0d4cb and c087564: it sourced the hook before global routing, which built
-the key bus a second time, and it named an STA function that does not exist.
+check at FF after it read +2.1 ps of hold. The first attempts of the stage
+stopped on two faults of the new script, fixed in 1f0d4cb and c087564: it
+sourced the hook before global routing, which built the key bus a second
+time, and it named an STA function that does not exist.
 
 The whole sign-off run of top-eco-15 on part-route-14 (12 jobs, about 31
 minutes, with ``--record``) printed::
@@ -192,9 +192,10 @@ minutes, with ``--record``) printed::
    SIGNOFF OPEN acl_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
    figures: ... power_mw=452.59 period_ns=0.952 setup_slack_ns=0.028723 hold_slack_ns=0.000103 ...
 
-A first run on the same databases ended ``FAIL`` on slack only because its
-hold pending row had nothing left under it. The row was removed and the
-whole run repeated; the figures are the second run's.
+A first run on the same databases reported slack as failed only because
+its hold pending row had nothing left under it, and was stopped there. The
+row was removed and the whole run started again, and the figures are that
+run's.
 
 .. list-table::
    :header-rows: 1
