@@ -157,6 +157,15 @@ export GRT_MAX_BUFFER_PERCENT  = 60
 # port budgets take the same reference register as sign-off's FF run. The
 # flow's full repair stays out, since on top-route-12 its 523 buffers went
 # into the full strips and the route stopped at 191 violations there.
+# A second round (top.mk) takes what the first leaves: top-eco-15, the first
+# round alone, was signed off with 40 pins over the slew limit at SS, hold
+# buffers and repeaters on the long nets round the partitions' corners and a
+# few weak drivers. eco_slew.tcl reads the first round's result at SS and
+# plans a repeater for each load over ECO_SLEW_TARGET_PS that lies
+# ECO_SLEW_SPLIT_UM or more from its driver, where a cell can stand, and a
+# stronger driver for the rest; the round applies the plan and repairs hold
+# again. ECO_SLEW_LIMIT_PS is the specification's max_slew_ns, against which
+# the result is read once more (eco_slew_left.txt).
 export ECO_APPLY              = 1
 export ECO_REROUTE_VIOLATIONS = 1
 export ECO_PRE_TCL            = $(TOP_FLOW_DIR)/edge_keepouts.tcl
@@ -165,6 +174,10 @@ export ECO_REPAIRS            = segments hold
 export ECO_CHECK_CORNER       = fast
 export ECO_SEGMENT_SLEW_PS    = 80
 export ECO_HOLD_MARGIN        = 4
+export ECO_SLEW_TARGET_PS     = 95
+export ECO_SLEW_LIMIT_PS      = 100
+export ECO_SLEW_SPLIT_UM      = 30
+export ECO_SLEW_BUFFER        = BUFx6f_ASAP7_75t_L
 
 # final stage
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -3,11 +3,32 @@
 # The flow's own ECO (flow/common/eco.tcl) with the top's repairs. Its
 # design repair put 523 buffers into the full strips of top-route-12 and the
 # route did not close there, so the top repairs only what its sign-off
-# misses and where there is room: the key-bus and long-hop segments whose
-# wire alone breaks the slew limit get a repeater at their middle, and hold
-# is repaired at the corner of the check. The unchanged cells stay where they
-# are and keep their wires.
+# misses and where there is room. The stage runs two rounds of this script
+# (flow/acl_top/top.mk): the first splits the key-bus and long-hop segments
+# whose wire alone breaks the slew limit and repairs hold; the second applies
+# the slew plan that eco_slew.tcl writes at SS from the first round's result
+# and repairs hold again. Hold is repaired at the corner of the check. The
+# unchanged cells stay where they are and keep their wires.
+#
+# Files of a round, in RESULTS_DIR and REPORTS_DIR: ECO_IN_ODB and
+# ECO_IN_SPEF (the routed database and its parasitics), ECO_IN_DRC (the
+# violations of the route that made it), ECO_OUT_ODB, ECO_OUT_SPEF and
+# ECO_OUT_DRC, and ECO_TAG names the round's other reports. Unset, they are
+# those of a single round on the routed top.
 source $::env(SCRIPTS_DIR)/util.tcl
+proc eco_file { name default } {
+  if { [env_var_exists_and_non_empty $name] } {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_in_odb [eco_file ECO_IN_ODB 5_route_noeco.odb]
+set eco_in_spef [eco_file ECO_IN_SPEF eco_before.spef]
+set eco_in_drc [eco_file ECO_IN_DRC 5_route_drc.rpt]
+set eco_out_odb [eco_file ECO_OUT_ODB 5_route.odb]
+set eco_out_spef [eco_file ECO_OUT_SPEF eco_after.spef]
+set eco_out_drc [eco_file ECO_OUT_DRC 5_eco_drc.rpt]
+set eco_tag [eco_file ECO_TAG eco]
 # One corner a session where ECO_CORNERS names it. The port budgets take
 # their reference register from the clock arrivals of the corners loaded
 # (at_mean_arrival), so only with sign-off's one corner do the ports'
@@ -16,7 +37,7 @@ if { [env_var_exists_and_non_empty ECO_CORNERS] } {
   set ::env(CORNERS) $::env(ECO_CORNERS)
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route_noeco.odb
+read_db $::env(RESULTS_DIR)/$eco_in_odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists ECO_PRE_TCL
 
@@ -31,7 +52,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # Parasitics extracted in a session of their own (eco_extract.tcl), read for
 # each corner. One set of extraction rules serves every corner of this kit.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_in_spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -42,7 +63,7 @@ report_checks -path_delay min -group_path_count 20 -format end
 # reports what it would repair and hands the routed database on unchanged.
 if { ![env_var_equals ECO_APPLY 1] } {
   utl::warn FLW 954 "ECO_APPLY is not 1: the routed database is handed on unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route_noeco.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$eco_in_odb $::env(RESULTS_DIR)/$eco_out_odb
   exit
 }
 
@@ -66,7 +87,7 @@ remove_fillers
 # incremental global route like the repaired nets.
 set reroute [dict create]
 set marker_nets 0
-set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set handle [open $::env(REPORTS_DIR)/$eco_in_drc]
 foreach line [split [read $handle] \n] {
   if { ![env_var_equals ECO_REROUTE_VIOLATIONS 1] || ![regexp {^\s*srcs:} $line] } {
     continue
@@ -156,6 +177,68 @@ if { "segments" in $repairs } {
   }
   utl::info FLW 965 "$split_count key-bus and long-hop segments split"
 }
+if { "slew" in $repairs } {
+  # The plan of eco_slew.tcl: a repeater that drives one load alone, or a
+  # stronger driver. A held net stays held on both sides of its repeater.
+  set plan_file $::env(RESULTS_DIR)/eco_slew_plan.txt
+  set handle [open $plan_file]
+  set plan_lines [split [read $handle] \n]
+  close $handle
+  set repeaters 0
+  set resized 0
+  foreach line $plan_lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if { ![llength $fields] || [string match #* [lindex $fields 0]] } {
+      continue
+    }
+    switch -- [lindex $fields 0] {
+      split {
+        lassign $fields - net_name load_name pin_name x y master_name
+        set net [$block findNet $net_name]
+        set load_inst [$block findInst $load_name]
+        set master [[ord::get_db] findMaster $master_name]
+        if { $net eq "NULL" || $load_inst eq "NULL" || $master eq "NULL" } {
+          utl::error FLW 966 "Slew plan line not found in the database: $line"
+        }
+        set load [$load_inst findITerm $pin_name]
+        if { $load eq "NULL" || [$load getNet] eq "NULL" || [[$load getNet] getName] ne [$net getName] } {
+          utl::error FLW 967 "Slew plan: $load_name/$pin_name is not on $net_name"
+        }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        incr repeaters
+        set buffer [odb::dbInst_create $block $master eco_slew_$repeaters]
+        set half [odb::dbNet_create $block eco_slew_net_$repeaters]
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $half
+        $load connect $half
+        $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+        $buffer setPlacementStatus PLACED
+        if { $held } {
+          $net setDoNotTouch 1
+          $half setDoNotTouch 1
+        }
+      }
+      resize {
+        lassign $fields - inst_name master_name
+        set inst [$block findInst $inst_name]
+        set master [[ord::get_db] findMaster $master_name]
+        if { $inst eq "NULL" || $master eq "NULL" } {
+          utl::error FLW 968 "Slew plan line not found in the database: $line"
+        }
+        if { ![$inst swapMaster $master] } {
+          utl::error FLW 969 "Slew plan: $inst_name cannot take $master_name"
+        }
+        incr resized
+      }
+      default {
+        utl::error FLW 970 "Slew plan line not understood: $line"
+      }
+    }
+  }
+  utl::info FLW 971 "Slew plan of [file tail $plan_file]: $repeaters repeaters, $resized drivers resized"
+}
 if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 }
@@ -219,7 +302,7 @@ foreach net [dict values $reroute] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_tag}_congestion.rpt
 
 utl::info FLW 951 "[dict size $reroute] nets routed again, $marker_nets of them from the route's violations"
 
@@ -230,11 +313,11 @@ if { [dict size $reroute] == 0 } {
     filler_placement $::env(FILL_CELLS)
   }
   global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$eco_out_odb
   exit
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$eco_out_drc -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
@@ -277,7 +360,7 @@ eco_detailed_route $block $route_args
 if { ![design_is_routed] } {
   utl::error FLW 956 "Nets left unrouted after the ECO route"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_tag}_antennas.log
 
 # Fill and supplies
 if { [env_var_exists_and_non_empty FILL_CELLS] } {
@@ -286,14 +369,14 @@ if { [env_var_exists_and_non_empty FILL_CELLS] } {
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_out_odb
 
 # Figures after the ECO, extracted once the database is written
 source [file join [file dirname [file dirname [file normalize [info script]]]] common via_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
+write_spef $::env(RESULTS_DIR)/$eco_out_spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_out_spef
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -8,7 +8,7 @@
 #   make top-cts         clock tree, balancing and repair
 #   make top-grt         global route with repair
 #   make top-route       detailed route and fill cells
-#   make top-eco         repair on extracted parasitics, touched nets routed again
+#   make top-eco         two repair rounds on extracted parasitics, touched nets routed again
 #   make top-final       final reports, netlist, DEF
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
@@ -175,12 +175,19 @@ top-route: top-grt
 top-eco: top-route
 	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_WORK)/logs/eco.log \
-	  --inputs flow/acl_top/eco.tcl flow/common/grt_pre.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
+	  --inputs flow/acl_top/eco.tcl flow/acl_top/eco_slew.tcl flow/common/grt_pre.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_noeco.odb ] || [ $(TOP_STAMPS)/route -nt $(TOP_RES)/5_route_noeco.odb ]; then \
 	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_noeco.odb; fi && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco1 ECO_TAG=eco1 \
+	      ECO_OUT_ODB=5_route_eco1.odb ECO_OUT_SPEF=eco1_after.spef ECO_OUT_DRC=5_eco1_drc.rpt && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew CORNERS=slow \
+	      ECO_IN_ODB=5_route_eco1.odb ECO_IN_SPEF=eco1_after.spef && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco ECO_REPAIRS='slew hold' \
+	      ECO_IN_ODB=5_route_eco1.odb ECO_IN_SPEF=eco1_after.spef ECO_IN_DRC=5_eco1_drc.rpt && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_left CORNERS=slow \
+	      ECO_SLEW_MODE=left ECO_IN_ODB=5_route.odb ECO_IN_SPEF=eco_after.spef && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
 	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER)"
 
