@@ -16,7 +16,11 @@
 # 4 or more, else ECO_SLEW_BUFFER. Other nets, clock nets among them, get the
 # smallest stronger driver of the same family and threshold voltage that
 # brings every pin of the net under the target in this session, or the one
-# that reads the lowest slew where none does.
+# that reads the lowest slew where none does. A clock net is changed only
+# where a pin is over the limit itself (ECO_SLEW_LIMIT_PS): the round routes
+# a resized driver's nets again, and its router does not hold the trunk
+# layers (in top-eco-16 the register trunk's centre net came back with 10
+# wires and 18 vias off M6-M7, where it had 1 and 2).
 #
 # With ECO_SLEW_MODE = left, the same reading of the second round's result
 # against the limit itself (ECO_SLEW_LIMIT_PS) lists what is left, in
@@ -165,6 +169,7 @@ puts $plan "# Slew plan of eco_slew.tcl at $::env(CORNERS) on $::env(ECO_IN_ODB)
 set splits 0
 set resizes 0
 set open_nets 0
+set kept_nets 0
 dict for {net_name pins} $slow_nets {
   set net [$block findNet $net_name]
   set driver "NULL"
@@ -190,6 +195,11 @@ dict for {net_name pins} $slow_nets {
     }
   }
   set is_clock [expr { [$net getSigType] eq "CLOCK" || [llength [get_property $driver_pin clocks]] }]
+  if { $is_clock && $worst <= $::env(ECO_SLEW_LIMIT_PS) } {
+    puts $plan "# kept $net_name: a clock net under the limit ($pin_text)"
+    incr kept_nets
+    continue
+  }
 
   # Far loads over the target get a repeater each
   set far {}
@@ -256,4 +266,4 @@ dict for {net_name pins} $slow_nets {
   incr resizes
 }
 close $plan
-utl::info FLW 9133 "Slew plan ($plan_name): $splits repeaters, $resizes drivers resized, $open_nets nets left open"
+utl::info FLW 9133 "Slew plan ($plan_name): $splits repeaters, $resizes drivers resized, $open_nets nets left open, $kept_nets clock nets kept"
