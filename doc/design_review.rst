@@ -125,12 +125,12 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-22
      - The key bus from the request register in the west strip to the partitions of column 3 is about 570 um and takes 687 ps through 14 repeaters (1.21 ps/um) at SS with the derate. With the request register levelled with the partitions' registers the hop keeps about 4 ps, and in top-route-4b it misses by 4.1 ps at sign-off and by 42.9 ps in flat timing.
      - high
-     - Fixed in the top's flow. Each key-bus bit is buffered by plan before global routing: its inverter stands beside the request register, BUFx12f repeaters stand at each column's pins and half-way between, so no wire between them is longer than about 80 um, and later repair adds no buffer along the chain. The placer's repair had built chains of BUFx4f every 45 um, at about 1.2 ps/um. Other buffer chains longer than 160 um on paths with less than 80 ps of setup slack after placement, such as the final merge, are rebuilt the same way. The partition's constraints give ``lk_*`` a minimum input delay of 50 ps (DR-27), so the partition's input path needs fewer hold buffers than with 0. Useful skew on the request register was not taken, because it is a port register, which sign-off's clock check holds within 47.6 ps of the mean arrival. A key-bus stage, which would take the latency from 12 to 13 cycles, was not needed. The key bus into column 3 kept +98.5 ps at global route in trial top-grt-14f and keeps +100.9 ps at sign-off in top-eco-15, where the whole top meets setup by 28.7 ps at SS and flat timing by 24.0 ps.
+     - Fixed in the top's flow. Each key-bus bit is buffered by plan before global routing: its inverter stands beside the request register, BUFx12f repeaters stand at each column's pins and half-way between, so no wire between them is longer than about 80 um, and later repair adds no buffer along the chain. The placer's repair had built chains of BUFx4f every 45 um, at about 1.2 ps/um. Other buffer chains longer than 160 um on paths with less than 80 ps of setup slack after placement, such as the final merge, are rebuilt the same way. The partition's constraints give ``lk_*`` a minimum input delay of 50 ps (DR-27), so the partition's input path needs fewer hold buffers than with 0. Useful skew on the request register was not taken, because it is a port register, which sign-off's clock check holds within 47.6 ps of the mean arrival. A key-bus stage, which would take the latency from 12 to 13 cycles, was not needed. The key bus into column 3 kept +98.5 ps at global route in trial top-grt-14f and keeps +102.3 ps at sign-off in top-eco-17, where the whole top meets setup by 28.8 ps at SS and flat timing by 25.0 ps.
      - Sign-off setup at SS, flat timing of the key hop
    * - DR-23
      - Hold repair puts the pass-through inputs' hold buffers at the pin end, in the west strip, before the port buffer, and the stage-2 output inverter is not held with its register (``pt_out[242]``: register at 523.2 um, inverter 16 um away, then two repeaters to the output buffer at the pin). Of the 81 pins over the slew limit in top-route-4b, 36 are on pass-through inputs (worst 160.9 ps at ``hold15716/A`` of ``pt_in[454]``) and 14 on pass-through outputs.
      - medium
-     - Not fixed yet. The stage-2 inverter is to be held with its register as stage 1's is, and the input hold buffers kept on the register's data net, after the port buffer.
+     - Not fixed yet. The stage-2 inverter is to be held with its register as stage 1's is, and the input hold buffers kept on the register's data net, after the port buffer. The slew misses themselves are repaired after routing: the second round of the top's ECO gives every load over 95 ps at SS that lies 30 um or more from its driver a repeater in the channel, and in top-eco-17 no pin is over the limit (the hold buffers still stand at the pin end).
      - Sign-off slew at SS on the pass-through nets
    * - DR-24
      - The stage regions are dropped after global placement, and nothing then holds the stage registers. The output hop keeps 47.7 ps at SS in top-route-4b, about 40 um of wire at 1.21 ps/um, while the legalizer moved cells up to 59.9 um after the last repair in the same build. There the registers stayed in place (639 of the 640 stage-1 registers inside their box).
@@ -155,7 +155,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-28
      - A net from the north or south strip to the centre channel crosses a partition on M7 with no room for a repeater. In the release its far end reads up to 218.7 ps at SS (``wire14214/A``, 37.7 fF of which 32.7 fF is coupling to the next crossing nets, 1.91 kohm). A stronger driver alone leaves about 178 ps, and double spacing about 100 ps.
      - medium
-     - Before global route, every net whose pins lie on both sides of a partition gets three times the M7 spacing and, where a buffer drives it, a BUFx16f of the same threshold voltage. A 0.16 um M7 wire, the next width the layer allows, was not taken, to keep wide-metal rules away from the router.
+     - Before global route, every net whose pins lie on both sides of a partition gets three times the M7 spacing and, where a buffer drives it, a BUFx16f of the same threshold voltage. A 0.16 um M7 wire, the next width the layer allows, was not taken, to keep wide-metal rules away from the router. What the crossing nets still missed in top-eco-15 is repaired by the second round of the top's ECO, and in top-eco-17 no pin is over the limit.
      - Sign-off slew at SS on the crossing nets
    * - DR-29
      - Copying a clock driver next to a far register (the fix of DR-21) moves the long wire onto the parent net, where the 60 ps clock limit applies as well but sign-off's clock-slew item, which reads register clock pins, does not look. The configuration response gate's copy would have put about 125 um on the cfg_clk branch buffer (75 to 85 ps estimated).

@@ -819,6 +819,12 @@ Each bit leaves its inverter beside the request register and runs along the chan
 Later repair may resize these repeaters and delay a bit into column 0, where it arrives early, but adds no buffer along the chain.
 Every other chain of buffers longer than 160 um on a path with less than 80 ps of setup slack after placement is rebuilt in the same way, which takes in the final merge from column 0's pair registers, near the middle of the channel, to the result register at the east pins.
 
+The router puts parts of some of these segments on M2 to M4, and nets round a partition's corner run through the west channel and a strip, so slew is repaired again on the routed top, in two rounds of its ECO.
+The first gives every key-bus or long-hop segment whose own wire breaks the slew limit a repeater at its middle.
+The second reads the result at SS and gives every load over 95 ps that lies 30 um or more from its driver a repeater of its own where the longer of the two spans is shortest and a cell can stand, which round a corner is a point in the channel, and gives the other nets a stronger driver.
+A clock-trunk driver is changed only where a pin is over the 100 ps limit itself, since the ECO's router does not hold the trunk layers.
+Each round repairs hold at FF afterwards.
+
 
 Clock tree
 ==========

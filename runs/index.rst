@@ -890,3 +890,33 @@ core's. "Not run" means the run stopped before that stage.
      - 0 (ECO route about 20 min)
      - 197,263 (die)
      - Eleventh pass
+   * - top-grt-16r
+     - acl_top, trial: top-route-14's clock-tree database routed globally again with the comment-only change of f56b04e, 12 threads
+     - global route with repair
+     - +9.5 (flow)
+     - 0
+     - -10.38 (global route; -10.76 in top-route-14, guides differ)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Twelfth pass
+   * - top-eco-16
+     - acl_top, commit cf4a52e: two ECO rounds on top-route-14, the second from the SS slew plan (41 repeaters, 11 drivers resized, 39 hold buffers)
+     - sign-off (whole run), PASS
+     - +27.3 (sign-off)
+     - 0
+     - +0.39 (sign-off, FF)
+     - 0
+     - 0 (stage 44.9 min)
+     - 197,263 (die)
+     - Twelfth pass
+   * - top-eco-17
+     - acl_top, commit 14d82a4: as top-eco-16, clock nets changed only over the limit (41 repeaters, 10 drivers resized, 38 hold buffers)
+     - sign-off (whole run), PASS
+     - +28.8 (sign-off; key bus into column 3 +102.3)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0 (stage 55.2 min)
+     - 197,263 (die)
+     - Twelfth pass

@@ -15,18 +15,18 @@ acl_part,timed_endpoints,13800
 acl_part,wire_length_um,125160
 acl_top,bench_latency_cycles,12
 acl_top,bench_lookups_per_cycle,1
-acl_top,cell_area_um2,3310.58
+acl_top,cell_area_um2,3320.8
 acl_top,core_area_um2,196650
 acl_top,die_area_um2,197263
 acl_top,excepted_endpoints,648
 acl_top,exceptions,16
-acl_top,hold_slack_ns,0.000103
+acl_top,hold_slack_ns,0.001197
 acl_top,latency_spread_cycles,0
 acl_top,lookups_per_ns,1.05042
 acl_top,max_delays_ns,0.952
 acl_top,period_ns,0.952
-acl_top,power_mw,452.586
-acl_top,setup_slack_ns,0.028723
+acl_top,power_mw,452.596
+acl_top,setup_slack_ns,0.028839
 acl_top,synth_cells,5913
 acl_top,timed_endpoints,13148
-acl_top,wire_length_um,702454
+acl_top,wire_length_um,702441

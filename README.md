@@ -13,7 +13,7 @@ ageing derate on every cell delay.
 
 ![Routed top](runs/images/acl_top_routed.png)
 
-The routed top of run top-eco-15 (the flow's own picture): eight partition
+The routed top of run top-eco-17 (the flow's own picture): eight partition
 copies in two rows of four, the centre channel between the rows, the port
 strips along the edges, and the top's M7 to M9 grid over all. Each partition
 holds seven SRAM macros in one row along its outer edge, with its pins facing
@@ -22,33 +22,38 @@ the channel.
 ## Status
 
 The figures below come from the partition part-route-14 (built at commit
-ea634f1 with `make part-gds`) and the top top-eco-15, which is top-route-14
-(`make top-gds TOP_NUM_CORES=12` at commit 49bad46) with the top's ECO stage
-of commit c087564 applied to its routed database, and from the sign-off
-runs and own checks that read them with the pending rows of this commit
-(runs/tenth-pass.rst, runs/eleventh-pass.rst). The records and documents
-that describe them are in the commit that carries this README. A later
-commit that changes a flow file of the top's stages makes `make` lay the top
-out again.
+ea634f1 with `make part-gds`) and the top top-eco-17, which is top-route-14
+(`make top-gds TOP_NUM_CORES=12` at commit 49bad46) with the top's two-round
+ECO stage of commit 14d82a4 applied to its routed database
+(`make top-gds TOP_NUM_CORES=12`), and from the sign-off runs and own checks
+that read them with the pending rows of this commit (runs/tenth-pass.rst,
+runs/eleventh-pass.rst, runs/twelfth-pass.rst). The records and documents
+that describe them are in the commit that carries this README. Commit
+f56b04e changed only a comment in an input of the top's global route; the
+build folder's stamps of that stage and the detailed route were carried over
+that change by hand, so top-eco-17 was not laid out again. A build from
+empty folders lays the top out anew, and since the top's global route does
+not repeat exactly at a fixed thread count (runs/twelfth-pass.rst), it gives
+another layout, whose figures were not read.
 
 The partition is signed off: `SIGNOFF PASS acl_part: 29 passed` (setup
 +55.9 ps, hold +3.6 ps, no router violation, IR drop 0.343%, 53.04 mW at the
 workload).
 
-The top is not signed off. Its sign-off run ends
-`SIGNOFF OPEN acl_top (not signed off): 28 passed; open: electrical`, on
-40 pins over the slew limit at SS, on long nets between the strips that
-cross a partition where no repeater can stand. Setup (+28.7 ps at SS), hold
-(+0.1 ps at FF), IR drop (1.48% VSS, 1.46% VDD), routing, DRC, LVS, clocks,
-port skew, power, the bench on RTL and both netlists, coverage and mutants
-pass. The key bus into column 3, the top's longest one-cycle hop, is buffered
-by plan and keeps +100.9 ps (review row DR-22). The top's ECO stage splits
-the key-bus segments whose own wire breaks the slew limit and repairs hold
-at FF (runs/eleventh-pass.rst). The flow's full ECO repair, which did not
-route clean in the strips, last ran at commit e3f51c7 (top-eco-14); its
-script, flow/common/eco.tcl, still serves the partition.
+The top is signed off: `SIGNOFF PASS acl_top: 29 passed` (setup +28.8 ps at
+SS, hold +1.2 ps at FF, no pin over the slew limit, IR drop 1.48% VSS and
+1.46% VDD, 452.6 mW at the workload). The key bus into column 3, the top's
+longest one-cycle hop, is buffered by plan and keeps +102.3 ps (review row
+DR-22). The top's ECO stage runs two rounds on the routed database: the
+first splits the key-bus segments whose own wire breaks the slew limit and
+repairs hold at FF; the second applies a plan read at SS from the first
+round's result (repeaters in the channels for far loads over 95 ps,
+stronger drivers for the rest) and repairs hold again
+(runs/twelfth-pass.rst). The flow's full ECO repair, which did not route
+clean in the strips, last ran at commit e3f51c7 (top-eco-14); its script,
+flow/common/eco.tcl, still serves the partition.
 
-Every miss stands in signoff/pending. Figures that time SRAM paths rest on
+Every miss of the own checks stands in signoff/pending. Figures that time SRAM paths rest on
 the SRAMs' typical-only views (with the 10% derate), and the top's rest on
 the partition's views as well, so all timing, power and IR figures are
 estimates.
@@ -63,22 +68,22 @@ estimates.
 | Partition slew, clock slew | 100 ps / 60 ps | pass / pass | part-route-14 |
 | Partition IR drop | 0.5% share of 2% | 0.343% VSS, 0.332% VDD | part-route-14 |
 | Partition power | | 53.04 mW at the workload | part-route-14 |
-| Top setup / hold, SS and FF | met | +28.7 ps at SS / +0.1 ps at FF at sign-off; flat: +24.0 ps at SS / -11.8 ps at FF (313 pass-through inputs) | top-eco-15 with part-route-14 |
-| Top power | | 452.6 mW at the workload, TT | top-eco-15 |
-| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-15 |
-| Top IR drop | 1.5% share of 2% | 1.46% VDD, 1.48% VSS | top-eco-15 |
-| Top max transition | 100 ps | 40 pins over at SS (135.9 ps worst), 3 at TT, 1 at FF | top-eco-15 |
-| Top clock transition | 60 ps | pass, 30.2 ps worst at TT | top-eco-15 |
-| Port skew, top | sign-off's bar (47.6 ps) | 27.3 ps at SS, pass | top-eco-15 |
-| Partitions against the top's registers | level | 4.3 ps before to 8.1 ps after at SS, 3.3 to 23.4 ps before at FF (flat timing) | top-eco-15 with part-route-14 |
-| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.0 um) and 65 vias off in the partition; 108 wires (143.9 um) and 65 vias off at the top | part-route-14, top-eco-15 |
-| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-14, top-eco-15 |
-| Four-state start | no control output unknown after reset | pass | RTL of c087564 (unchanged since ea634f1) |
+| Top setup / hold, SS and FF | met | +28.8 ps at SS / +1.2 ps at FF at sign-off; flat: +25.0 ps at SS / -8.8 ps at FF (208 input endpoints) | top-eco-17 with part-route-14 |
+| Top power | | 452.6 mW at the workload, TT | top-eco-17 |
+| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-17 |
+| Top IR drop | 1.5% share of 2% | 1.46% VDD, 1.48% VSS | top-eco-17 |
+| Top max transition | 100 ps | pass at every corner, 95.0 ps worst at SS | top-eco-17 |
+| Top clock transition | 60 ps | pass, 30.2 ps worst at TT | top-eco-17 |
+| Port skew, top | sign-off's bar (47.6 ps) | 28.1 ps at SS, pass | top-eco-17 |
+| Partitions against the top's registers | level | 5.1 ps before to 7.0 ps after at SS, 1.7 to 21.9 ps before at FF (flat timing) | top-eco-17 with part-route-14 |
+| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.0 um) and 65 vias off in the partition; 107 wires (143.8 um) and 63 vias off at the top | part-route-14, top-eco-17 |
+| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-14, top-eco-17 |
+| Four-state start | no control output unknown after reset | pass | RTL of 14d82a4 (unchanged since ea634f1) |
 | Partition utilization | 52% | 54.4% after routing | part-route-14 |
-| Top SLVT share | at most 32% | 12.1% (partition 14.0%) | top-eco-15, part-route-14 |
+| Top SLVT share | at most 32% | 12.1% (partition 14.0%) | top-eco-17, part-route-14 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | goals of the locked limits |
-| Mutants | all killed | partition pass; top and control 100% | part-route-14, top-eco-15 sign-off runs |
-| Coverage, top | | lines and branches 100% | top-eco-15 sign-off run |
+| Mutants | all killed | partition pass; top and control 100% | part-route-14, top-eco-17 sign-off runs |
+| Coverage, top | | lines and branches 100% | top-eco-17 sign-off run |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
@@ -157,21 +162,23 @@ a missing or empty view (doc/integration.rst).
 
 ## Open
 
-Every open sign-off item stands in signoff/pending with its figure. In short:
+Every open item of the own checks stands in signoff/pending with its figure; sign-off has none. In short:
 
-- Top slew: 40 pins at SS, 135.9 ps worst, on the repeaters and hold buffers
-  of the long nets between the strips, which cross a partition on M7 where no
-  repeater can stand (review row DR-28), and 3 pins at TT on segments that
-  the ECO split.
-- Flat timing: hold -11.8 ps at FF on 313 pass-through inputs, whose port
-  budget in the flat session counts from the mean of both levels' registers
-  (3 to 23 ps earlier at FF than the top's own), and 2 unconstrained
-  endpoints in shift mode. Setup and SS hold pass.
+- Flat timing: hold -8.8 ps at FF on 208 endpoints, the pass-through and
+  request inputs into their first registers, whose port budget in the flat
+  session counts from the mean of both levels' registers (2 to 22 ps
+  earlier at FF than the top's own), and 2 unconstrained endpoints in shift
+  mode. Setup and SS hold pass.
 - The clock-routing report fails at both levels (short escapes near pins and
   in the small gated trees); the segments were not read one by one.
-- Thin margins: hold at FF passes by 0.1 ps and the VSS drop by 0.02% of the
-  supply, at the east end of the south strip (runs/eleventh-pass.rst).
-- The key bus's held segments partly run on M2 to M4, so the ECO splits 205
-  of them. A layer rule for them, or shorter segments, is not built yet.
+- Thin margins at the top: hold at FF passes by 1.2 ps, the VSS drop by
+  0.02% of the supply at the east end of the south strip, and the register
+  trunk's centre net reads 95.0 ps of slew at SS (runs/twelfth-pass.rst).
+- The key bus's held segments partly run on M2 to M4, so the ECO splits 215
+  of them over its two rounds. A layer rule for them, or shorter segments,
+  is not built yet.
+- A build from empty folders gives another top layout than top-eco-17 (the
+  global route does not repeat exactly), and it was not run to read its
+  figures.
 - The pass-through inputs' port buffers stand in the stage-1 regions, so each
   pin drives 107 to 242 um of wire alone (review row DR-18).
