@@ -9,7 +9,7 @@ The parser's 640-bit header bus crosses the block from west to east in two regis
 The ports, registers and transfer rules are given in the Noatak-ACL interface, and this note adds what the chip's floorplan, clock tree, power grid and test need.
 
 This note describes the layout that is handed off: the partition part-route-14 and the top top-eco-17, which is top-route-14 with the top's two-round ECO applied to its routed database (commit 14d82a4).
-Both levels are signed off.
+Each level passes the sign-off command, but the design is not signed off: the flat timing and clock-routing checks fail and stay listed as pending in the sign-off configuration, and top-eco-17 did not come from one ``make signoff`` run from a clean checkout.
 Every timing figure below comes from those sign-off runs and is an estimate, because the SRAM paths inside the partitions rest on the macros' typical-only views with a 10% derate, and the top is timed on the partitions' views.
 
 

@@ -36,11 +36,15 @@ empty folders lays the top out anew, and since the top's global route does
 not repeat exactly at a fixed thread count (runs/twelfth-pass.rst), it gives
 another layout, whose figures were not read.
 
-The partition is signed off: `SIGNOFF PASS acl_part: 29 passed` (setup
+Each level passes the sign-off command, but the design is not signed off:
+the flat timing and clock-routing checks fail (signoff/pending), and
+top-eco-17 did not come from one `make signoff` run from a clean checkout.
+
+The partition's run gives `SIGNOFF PASS acl_part: 29 passed` (setup
 +55.9 ps, hold +3.6 ps, no router violation, IR drop 0.343%, 53.04 mW at the
 workload).
 
-The top is signed off: `SIGNOFF PASS acl_top: 29 passed` (setup +28.8 ps at
+The top's run gives `SIGNOFF PASS acl_top: 29 passed` (setup +28.8 ps at
 SS, hold +1.2 ps at FF, no pin over the slew limit, IR drop 1.48% VSS and
 1.46% VDD, 452.6 mW at the workload). The key bus into column 3, the top's
 longest one-cycle hop, is buffered by plan and keeps +102.3 ps (review row
