@@ -177,9 +177,13 @@ check-final: part-final top-final
 
 # Flat timing and clock figures of the whole hierarchy, from the sign-off runs'
 # netlists and parasitics
+# The partition alone first, then the whole hierarchy; either failing fails the target.
 flat-timing: signoff-part signoff-top
-	$(PYTHON) scripts/flat_timing.py --level top --source signoff \
-	  --top-out build/signoff/acl_top --part-out build/signoff/acl_part --out build/check/flat_timing
+	$(PYTHON) scripts/flat_timing.py --level part --source signoff --corners slow fast typical \
+	  --part-out build/signoff/acl_part --out build/check/flat_timing; part=$$?; \
+	$(PYTHON) scripts/flat_timing.py --level top --source signoff --corners slow fast typical \
+	  --top-out build/signoff/acl_top --part-out build/signoff/acl_part --out build/check/flat_timing && \
+	  [ $$part -eq 0 ]
 
 clock-routes: part-final top-final
 	openroad -python -exit scripts/clock_routes.py -- \

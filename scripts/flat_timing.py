@@ -30,7 +30,7 @@ FAULT_LINES = re.compile(r"not found|black box|^Error|\bError:|\[ERROR", re.I)
 REQUIRED = ["design", "mode", "corner", "cells", "copies", "unannotated_nets", "unconstrained",
             "unclocked", "loops", "setup_wns", "setup_tns", "setup_violations", "hold_wns",
             "hold_tns", "hold_violations", "clock_pins_unreached", "clock_slew_max",
-            "slew_violations", "end"]
+            "slew_violations", "clock_network_pins", "clock_network_slew_max", "clock_slew_violations", "end"]
 
 EXTRACT_TCL = """read_db {odb}
 define_process_corner -ext_model_index 0 X
@@ -107,6 +107,16 @@ def inputs_for(args, corner):
     return found
 
 
+def clock_slew_limit():
+    """The grade's clock transition limit in ps, from the generated constraints fragment"""
+    path = os.path.join(REPO, "constraints", "grade.sdc")
+    with open(existing(path, "grade fragment")) as handle:
+        found = re.findall(r"^set_max_transition -clock_path ([0-9.]+) \[all_clocks\]$", handle.read(), re.M)
+    if len(found) != 1:
+        raise CheckFailure(f"{relative(path)} sets no single clock-path transition limit")
+    return found[0]
+
+
 def read_summary(path):
     figures = {}
     if not os.path.isfile(path):
@@ -143,7 +153,8 @@ def run_session(args, mode, corner):
     environment = dict(os.environ, FLOW_HOME=FLOW_HOME, FLAT_DESIGN=design, FLAT_MODE=mode,
                        FLAT_CORNER=corner, FLAT_OUT=folder,
                        FLAT_LIBERTY=os.path.join(REPO, args.out, "liberty"),
-                       FLAT_SDC=os.path.join(REPO, CONSTRAINTS[(args.level, mode)]),
+                       FLAT_SDC=os.path.join(REPO, args.constraints or CONSTRAINTS[(args.level, mode)]),
+                       FLAT_CLOCK_SLEW_LIMIT=clock_slew_limit(),
                        FLAT_PART_NETLIST=files["part_netlist"], FLAT_PART_SPEF=files["part_spef"])
     if args.level == "top":
         environment.update(FLAT_TOP_NETLIST=files["top_netlist"], FLAT_TOP_SPEF=files["top_spef"])
@@ -196,6 +207,12 @@ def judge(session, level):
                       ("clock_pins_unreached", "clock pins without a clock arrival")):
         if key in figures and number(figures, key) > 0:
             reasons.append(f"{label} {figures[key]} {what}")
+    if "clock_network_pins" in figures and number(figures, "clock_network_pins") == 0:
+        reasons.append(f"{label} no clock-network pin was found for the clock slew reading")
+    if "clock_slew_violations" in figures and number(figures, "clock_slew_violations") > 0:
+        worst = figures.get("clock_slew_worst", "").split()
+        where = f", worst {worst[0]} {worst[1]} ps (limit {worst[2]})" if len(worst) == 3 else ""
+        reasons.append(f"{label} {figures['clock_slew_violations']} clock-network pins over the clock slew limit{where}")
     expected = COPIES if level == "top" else 0
     if "copies" in figures and number(figures, "copies") != expected:
         reasons.append(f"{label} {figures['copies']} partition copies")
@@ -292,7 +309,9 @@ def summary_lines(sessions, level):
     for session in sessions:
         figures = session["figures"]
         lines.append(f"{session['mode']}/{session['corner']}: clock slew max {figures.get('clock_slew_max', '-')} ps "
-                     f"(limit 60 ps), {figures.get('slew_violations', '-')} slew violations, "
+                     f"at register clock pins, {figures.get('clock_network_slew_max', '-')} ps at the slowest "
+                     f"clock-network pin, {figures.get('clock_slew_violations', '-')} clock-network pins over "
+                     f"the clock limit, {figures.get('slew_violations', '-')} slew violations, "
                      f"{figures.get('cells', '-')} cells")
     return lines
 
@@ -311,10 +330,13 @@ def main():
     parser.add_argument("--part-spef", help="may hold {corner}")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=("func", "shift"))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=tuple(KIT_CORNERS))
+    parser.add_argument("--constraints", help="constraints in place of the mode's own (one mode only)")
     parser.add_argument("--out", default="build/own_flat")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
     args = parser.parse_args()
+    if args.constraints and len(args.modes) != 1:
+        parser.error("--constraints needs exactly one mode")
 
     sessions = []
     reasons = []

@@ -284,6 +284,83 @@ if {[llength $copies]} {
 # Clock figures
 source [file join [file dirname [info script]] clock_skew.tcl]
 
+# Clock-path pins over the clock slew limit
+# The constraints hold the clock network to the grade's clock limit with
+# set_max_transition -clock_path, but the timer holds propagated clock pins to
+# the design's data limit alone, and so does sign-off's slew item. So the
+# network is walked here from each clock source, through every cell output
+# that carries the clock, and every pin on it is read against the limit.
+set clock_limit $::env(FLAT_CLOCK_SLEW_LIMIT)
+proc clock_loads {pin} {
+  set loads {}
+  set others [$pin connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {$other ne $pin && [$other is_load] && [$other is_leaf]} {
+      lappend loads $other
+    }
+  }
+  $others finish
+  return $loads
+}
+set frontier {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend frontier $source
+  }
+}
+array unset on_clock
+set clock_network_pins 0
+while {[llength $frontier]} {
+  set pin [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach load [clock_loads $pin] {
+    if {[info exists on_clock($load)] || ![sta::is_clock $load]} {
+      continue
+    }
+    set on_clock($load) 1
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+      if {![info exists on_clock($output)] && [sta::is_clock $output]} {
+        set on_clock($output) 1
+        lappend frontier $output
+      }
+    }
+  }
+}
+set clock_over {}
+set network_worst {}
+foreach pin [array names on_clock] {
+  incr clock_network_pins
+  set value [get_property $pin slew_max]
+  if {![string is double -strict $value]} {
+    error "no slew at clock-network pin [get_full_name $pin]"
+  }
+  if {![llength $network_worst] || $value > [lindex $network_worst 1]} {
+    set network_worst [list [get_full_name $pin] $value]
+  }
+  if {$value > $clock_limit} {
+    lappend clock_over [list [get_full_name $pin] $value]
+  }
+}
+set clock_over [lsort -real -decreasing -index 1 $clock_over]
+figure clock_network_pins $clock_network_pins
+figure clock_slew_violations [llength $clock_over]
+if {[llength $network_worst]} {
+  figure clock_network_slew_max [format "%s %.1f" {*}$network_worst]
+}
+puts $report "Clock-network pins: $clock_network_pins, over the clock slew limit of $clock_limit ps: [llength $clock_over]"
+if {[llength $network_worst]} {
+  puts $report [format "Slowest clock-network pin: %s %.1f ps" {*}$network_worst]
+}
+foreach entry [lrange $clock_over 0 49] {
+  lassign $entry name value
+  puts $report [format "  %-60s %6.1f ps" $name $value]
+}
+if {[llength $clock_over]} {
+  lassign [lindex $clock_over 0] name value
+  figure clock_slew_worst [format "%s %.1f %s" $name $value $clock_limit]
+}
+
 figure end 1
 close $summary
 close $report

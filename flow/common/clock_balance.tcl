@@ -197,18 +197,33 @@ for { set round 1 } { $round <= 12 } { incr round } {
 utl::info FLW 940 "$::acl_balance_count balancing buffers"
 
 # Macro clock pins onto the tree
-# Each macro gets a clock buffer of its own beside its pin, because an SRAM's
-# clock pin load slowed a shared net by 160 ps. The buffer is fed from the
-# nearest ungated tree net in a window before the latest register group.
+# Each macro gets a clock feed of its own, because an SRAM's clock pin load
+# slowed a shared net by 160 ps. The feed starts from an ungated tree net in
+# a window before the latest register group.
 # An SRAM is clocked a little earlier than the registers (60 to 130 ps ahead
 # at the net): that helps its read path, while more than its fast
 # clock-to-output would break hold at the registers it feeds. A partition's
 # window is set back by its own insertion delay, less 30 to 70 ps for the
 # buffer and its wire, so its registers meet the top's.
+#
+# The last buffer stands at the macro's pin. A tree net more than
+# macro_step um away gets a first buffer beside its driver, so the tree net
+# gains no wire, and the feed runs to the pin with a buffer every macro_step
+# um at most. Nets in the window lie 34 to 70 um from the banks, and a BUFx8
+# at the pin fed over that wire on a shared net read up to 90.6 ps of clock
+# transition at SS against 60 (part-route-14). Each extra buffer moves the
+# window earlier by macro_buffer_delay, and the net that needs the fewest
+# buffers, then the nearest, is taken. The buffer at the pin is a BUFx16f:
+# the SRAM's clock pin is 25 fF, and a BUFx8 below the M6 band read 57 ps
+# there on placement estimates.
 if { [llength $::acl_macro_clock_pins] == 0 } {
   return
 }
 set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_step 30.0
+set macro_buffer_delay 30.0
+set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
 set target [dict get $targets clk]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -255,13 +270,18 @@ foreach entry $::acl_macro_clock_pins {
   set best "NULL"
   foreach candidate $tree_nets {
     lassign $candidate net driver latency
-    if { $latency > $target - $lead_min || $latency < $target - $lead_max } {
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu_per_um) }]
+    set buffers [expr { $distance <= $macro_step ? 1 : int(ceil($distance / $macro_step)) + 1 }]
+    set shift [expr { ($buffers - 1) * $macro_buffer_delay }]
+    if { $latency > $target - $lead_min - $shift || $latency < $target - $lead_max - $shift } {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best eq "NULL" || $distance < $best_distance } {
+    if { $best eq "NULL" || $buffers < $best_buffers
+         || ($buffers == $best_buffers && $distance < $best_distance) } {
       set best $net
+      set best_driver $driver
+      set best_buffers $buffers
       set best_distance $distance
       set best_latency $latency
     }
@@ -271,16 +291,28 @@ foreach entry $::acl_macro_clock_pins {
       [format %.1f [expr { $target - $lead_max }]] and [format %.1f [expr { $target - $lead_min }]] ps"
   }
   incr macro_count
-  set buffer [odb::dbInst_create $block $macro_master clkmacro_$macro_count]
-  set net [odb::dbNet_create $block clkmacro_net_$macro_count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
-  $buffer setPlacementStatus PLACED
+  lassign [[$best_driver getInst] getLocation] from_x from_y
+  set feed $best
+  for { set stage 1 } { $stage <= $best_buffers } { incr stage } {
+    if { $stage == $best_buffers } {
+      set name clkmacro_$macro_count
+    } else {
+      set name clkmacro_${macro_count}_$stage
+    }
+    set buffer [odb::dbInst_create $block [expr { $stage == $best_buffers ? $macro_pin_master : $macro_master }] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set fraction [expr { $best_buffers == 1 ? 1.0 : ($stage - 1) / double($best_buffers - 1) }]
+    $buffer setLocation [expr { int($from_x + ($pin_x - $from_x) * $fraction) }] \
+      [expr { int($from_y + ($pin_y - $from_y) * $fraction) }]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $iterm connect $feed
   utl::info FLW 932 "$inst_name/$pin_name fed from [$best getName] ([format %.1f $best_latency] ps),\
-    [format %.1f [expr { $best_distance / 1000.0 }]] um away"
+    [format %.1f $best_distance] um away, through $best_buffers buffers"
 }
 
 # Macro pin arrivals after the buffers
