@@ -13,6 +13,17 @@
 # A partition's registers are clocked its own insertion delay after its pin,
 # so the register trunk starts with a delay line that keeps the top's
 # registers level with them. cts_post.tcl sizes it once the tree is built.
+#
+# Every trunk net is held under the 60 ps clock limit by length. Along the
+# channel a run starts with a buffer beside its driver and has a buffer at
+# least every spine_step um. A net that has to cross a partition row (the
+# two runs down from the north strip, and the feeds of the north and south
+# strips' groups) has no room for a buffer over the partition, so it has one
+# BUFx16f driver and one load, and a 0.16 um M7 wire, a fifth of the
+# resistance of the thin one. In top-eco-17 a BUFx12f in the channel drove
+# 202 um of M6 to the first buffers of the four runs (95.1 ps at SS), and
+# the strips' feeds crossed on thin M7 from taps that drove the channel's
+# groups as well.
 
 namespace eval ::trunk {}
 set ::trunk::block [ord::get_db_block]
@@ -24,9 +35,22 @@ set ::trunk::spine_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set spine_master $::trunk::spine_master
 set group_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set ::trunk::cross_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 # Longest M6 run between spine buffers, in um
-set ::trunk::spine_step 110.0
+set ::trunk::spine_step 60.0
+
+# Wide M7 for the nets that cross a partition row
+# 0.16 um is the next width that the layer's width table allows, and it
+# needs 0.072 um of spacing; three times the minimum spacing is kept, as on
+# the data nets that cross.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+if { [$block findNonDefaultRule acl_clock_cross] eq "NULL" } {
+  create_ndr -name acl_clock_cross -width {M7 0.16} \
+    -spacing [list M7 [expr { 3.0 * [$m7 getSpacing] / $dbu }]]
+}
+set ::trunk::cross_rule [$block findNonDefaultRule acl_clock_cross]
 
 proc um { value } {
   return [expr { int(round($value * $::trunk::dbu)) }]
@@ -103,16 +127,27 @@ proc column_of { x } {
   return $best
 }
 
-# A chain of buffers along the channel from one x to another, a buffer every
-# spine_step; returns the net at the far end
-proc spine_run { prefix from_net from_x to_x } {
+# A chain of buffers along the channel from one x to another: the first
+# beside the driver, so the net it leaves has no long branch, then one every
+# spine_step at most, the last at to_x and of last_master. Returns the net
+# at the far end.
+proc spine_run { prefix from_net from_x to_x { last_master "" } } {
   set length [expr { abs($to_x - $from_x) }]
   set steps [expr { int(ceil($length / $::trunk::spine_step)) }]
+  set direction [expr { $to_x >= $from_x ? 1.0 : -1.0 }]
   set net $from_net
-  for { set step 1 } { $step <= $steps } { incr step } {
-    set x [expr { $from_x + ($to_x - $from_x) * $step / double($steps) }]
-    set buffer [new_buffer ${prefix}_$step $::trunk::spine_master $x $::trunk::channel_y]
-    set out [new_net ${prefix}_net_$step]
+  for { set step 0 } { $step <= $steps } { incr step } {
+    if { $step == 0 } {
+      set x [expr { $from_x + $direction * min(1.5, $length) }]
+    } else {
+      set x [expr { $from_x + ($to_x - $from_x) * $step / double($steps) }]
+    }
+    set master $::trunk::spine_master
+    if { $step == $steps && $last_master ne "" } {
+      set master $last_master
+    }
+    set buffer [new_buffer ${prefix}_[expr { $step + 1 }] $master $x $::trunk::channel_y]
+    set out [new_net ${prefix}_net_[expr { $step + 1 }]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     set net $out
@@ -135,11 +170,18 @@ set register_head [new_net clktrunk_reg_head]
 [$register_root findITerm Y] connect $register_head
 
 # The register trunk's delay line starts empty: one buffer, which the sizing
-# after the tree extends
+# after the tree extends, in front of the BUFx16f that drives the run down
 set delay_first [new_buffer clktrunk_delay_1 $spine_master [expr { $pin_x + 6.0 }] $north_strip_y]
-set register_down [new_net clktrunk_reg_down]
+set register_line [new_net clktrunk_reg_line]
 [$delay_first findITerm A] connect $register_head
-[$delay_first findITerm Y] connect $register_down
+[$delay_first findITerm Y] connect $register_line
+set register_cross [new_buffer clktrunk_reg_cross $::trunk::cross_master [expr { $pin_x + 2.0 }] \
+  [expr { $north_strip_y - 1.5 }]]
+set register_down [new_net clktrunk_reg_down]
+[$register_cross findITerm A] connect $register_line
+[$register_cross findITerm Y] connect $register_down
+$partition_down setNonDefaultRule $::trunk::cross_rule
+$register_down setNonDefaultRule $::trunk::cross_rule
 
 # Down to the channel on M7, then west and east along it on M6
 set centre_column [column_of $pin_x]
@@ -205,6 +247,10 @@ foreach iterm $sinks {
   dict lappend groups [list $region [column_of $x]] [list $iterm $x $y]
 }
 
+# Each group driver is fed from its column's tap. A group in the north or
+# south strip gets a run along the channel to its own x that ends in a
+# BUFx16f, which drives the crossing alone; a group in the channel or the
+# side strips gets a run where it stands more than spine_step from the tap.
 set group_nets {}
 dict for {key members} $groups {
   lassign $key region column
@@ -215,9 +261,17 @@ dict for {key members} $groups {
     set y [expr { $y + [lindex $member 2] / [llength $members] }]
   }
   set name clktrunk_group_${region}_$column
+  set tap_x [expr { [lindex $columns $column] + 2.0 }]
+  set feed [dict get $reg_taps $column]
+  if { $region in {north south} } {
+    set feed [spine_run clktrunk_cross_${region}_$column $feed $tap_x $x $::trunk::cross_master]
+    $feed setNonDefaultRule $::trunk::cross_rule
+  } elseif { abs($x - $tap_x) + abs($y - $channel_y) > $::trunk::spine_step } {
+    set feed [spine_run clktrunk_run_${region}_$column $feed $tap_x $x]
+  }
   set driver [new_buffer $name $group_master $x $y]
   set net [new_net ${name}_net]
-  [$driver findITerm A] connect [dict get $reg_taps $column]
+  [$driver findITerm A] connect $feed
   [$driver findITerm Y] connect $net
   foreach member $members {
     set iterm [lindex $member 0]
@@ -243,7 +297,10 @@ foreach inst [$block getInsts] {
 set config_net [[$block findBTerm cfg_clk] getNet]
 lappend tree_nets [$config_net getName]
 # The tree builder splits -clk_nets at spaces, so escaped names must not be
-# braced as list elements
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# braced as list elements. It does not repair the trunk's nets, which are
+# built to length above: its repair put 17 buffers on five trunk nets in
+# trial top-cts-18a, some of them over the partitions. cts_post.tcl holds
+# the crossing nets from later repair for the same reason.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
 utl::info FLW 9173 "Tree builder runs on [llength $tree_nets] nets"

@@ -112,6 +112,9 @@ export SETUP_SLACK_MARGIN     = 10
 # 50 um the rule also took three registers at 50 to 60 um, among them a
 # pass-through output register, whose copies cost hold at global route.
 export ACL_CLOCK_OUTLIER_UM   = 75
+# Clock buffers and gates further than this from their driver get a run of
+# buffers (clock_long_nets.tcl), the trunk's own spacing
+export ACL_CLOCK_RUN_UM       = 60
 
 # routing stage
 # The flow's repair at global route is left out, since its repair_design
@@ -165,7 +168,8 @@ export GRT_MAX_BUFFER_PERCENT  = 60
 # ECO_SLEW_SPLIT_UM or more from its driver, where a cell can stand, and a
 # stronger driver for the rest; the round applies the plan and repairs hold
 # again. ECO_SLEW_LIMIT_PS is the specification's max_slew_ns, against which
-# the result is read once more (eco_slew_left.txt).
+# the result is read once more (eco_slew_left.txt), and
+# ECO_CLOCK_SLEW_LIMIT_PS its clock limit, for pins in the clock network.
 export ECO_APPLY              = 1
 export ECO_REROUTE_VIOLATIONS = 1
 export ECO_PRE_TCL            = $(TOP_FLOW_DIR)/edge_keepouts.tcl
@@ -176,6 +180,8 @@ export ECO_SEGMENT_SLEW_PS    = 80
 export ECO_HOLD_MARGIN        = 4
 export ECO_SLEW_TARGET_PS     = 95
 export ECO_SLEW_LIMIT_PS      = 100
+export ECO_CLOCK_SLEW_TARGET_PS = 55
+export ECO_CLOCK_SLEW_LIMIT_PS  = 60
 export ECO_SLEW_SPLIT_UM      = 30
 export ECO_SLEW_BUFFER        = BUFx6f_ASAP7_75t_L
 

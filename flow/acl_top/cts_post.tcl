@@ -47,6 +47,29 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 944 "$moved_buffers output port buffers moved to their pins"
 
 source [file join [file dirname [file normalize [info script]]] clock_delay.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_long_nets.tcl]
+
+# Crossing clock nets out of repair
+# A net that crosses a partition row (clock_trunk.tcl) has no room for a
+# buffer on its way, and repair would put one over the partition.
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$rule getName] eq "acl_clock_cross" } {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 946 "$held crossing clock nets held from repair"
+
+# The common script's long-wire repair of clock nets stopped on a held
+# crossing net (RSZ-3006) at its own limit of 151 um. A crossing net is
+# about 145 um, and every other trunk net is built to 60 um at most, so the
+# top's limit is 200 um.
+rename repair_clock_nets orfs_repair_clock_nets
+proc repair_clock_nets { args } {
+  orfs_repair_clock_nets -max_wire_length 200 {*}$args
+}
 source [file join [file dirname [file dirname [file normalize [info script]]]] common cts_post.tcl]
 
 # Short clock nets without the tree's non-default rule

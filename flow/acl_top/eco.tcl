@@ -110,10 +110,12 @@ close $handle
 # but read back, their pin escapes on M1 and M2 break that spacing to the
 # rails, and the router started from 498 violations on the unchanged
 # partition (part-drt-0). Sign-off's rules are the kit's, so the rules are
-# taken off before the global route.
+# taken off before the global route. The clock nets that cross a partition
+# row keep their wide M7 rule, which they need for the clock slew limit.
 set ndr_nets 0
 foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$rule getName] ne "acl_clock_cross" } {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }

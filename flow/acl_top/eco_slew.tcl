@@ -20,7 +20,10 @@
 # where a pin is over the limit itself (ECO_SLEW_LIMIT_PS): the round routes
 # a resized driver's nets again, and its router does not hold the trunk
 # layers (in top-eco-16 the register trunk's centre net came back with 10
-# wires and 18 vias off M6-M7, where it had 1 and 2).
+# wires and 18 vias off M6-M7, where it had 1 and 2). Pins in the clock
+# network are read against ECO_CLOCK_SLEW_TARGET_PS and
+# ECO_CLOCK_SLEW_LIMIT_PS, the grade's clock limit: the timer holds a
+# propagated clock pin to the data limit alone.
 #
 # With ECO_SLEW_MODE = left, the same reading of the second round's result
 # against the limit itself (ECO_SLEW_LIMIT_PS) lists what is left, in
@@ -39,6 +42,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set left_mode [env_var_equals ECO_SLEW_MODE left]
 set target [expr { $left_mode ? $::env(ECO_SLEW_LIMIT_PS) : $::env(ECO_SLEW_TARGET_PS) }]
+set clock_target [expr { $left_mode ? $::env(ECO_CLOCK_SLEW_LIMIT_PS) : $::env(ECO_CLOCK_SLEW_TARGET_PS) }]
 set plan_name [expr { $left_mode ? "eco_slew_left.txt" : "eco_slew_plan.txt" }]
 set split_dbu [expr { round($::env(ECO_SLEW_SPLIT_UM) * $dbu) }]
 
@@ -55,7 +59,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [pin_slew $pin]
-  if { $slew > $target } {
+  if { $slew > $target || ($slew > $clock_target && [sta::is_clock $pin]) } {
     set iterm [sta::sta_to_db_pin $pin]
     if { $iterm eq "NULL" || $iterm eq "" } {
       utl::error FLW 9131 "No instance pin for [get_full_name $pin]"
@@ -69,7 +73,8 @@ foreach pin [get_pins -hierarchical *] {
     incr slow_pins
   }
 }
-utl::info FLW 9132 "[dict size $slow_nets] nets with $slow_pins pins over [format %.1f $target] ps at $::env(CORNERS)"
+utl::info FLW 9132 "[dict size $slow_nets] nets with $slow_pins pins over [format %.1f $target] ps,\
+  or [format %.1f $clock_target] ps on clocks, at $::env(CORNERS)"
 
 # The partition copies, where no repeater can stand
 set ::eco_blocks {}
@@ -195,7 +200,7 @@ dict for {net_name pins} $slow_nets {
     }
   }
   set is_clock [expr { [$net getSigType] eq "CLOCK" || [llength [get_property $driver_pin clocks]] }]
-  if { $is_clock && $worst <= $::env(ECO_SLEW_LIMIT_PS) } {
+  if { $is_clock && $worst <= $::env(ECO_CLOCK_SLEW_LIMIT_PS) } {
     puts $plan "# kept $net_name: a clock net under the limit ($pin_text)"
     incr kept_nets
     continue
@@ -251,7 +256,7 @@ dict for {net_name pins} $slow_nets {
       set chosen $candidate
       set chosen_slew $slew
     }
-    if { $slew <= $target } {
+    if { $slew <= ($is_clock ? $clock_target : $target) } {
       break
     }
   }

@@ -155,6 +155,7 @@ top-cts: top-dpl
 	  --outputs $(TOP_RES)/4_cts.odb $(TOP_RES)/4_cts.sdc \
 	  --inputs flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_balance.tcl \
 	    flow/acl_top/cts_post.tcl flow/acl_top/clock_trunk.tcl flow/acl_top/clock_delay.tcl flow/acl_top/clock_outliers.tcl \
+	    flow/acl_top/clock_long_nets.tcl \
 	    $(TOP_SDC) $(PART_VIEWS)/acl_part_clock_slow.txt \
 	  --section $(TOP_CONFIG):cts \
 	  -- $(TOP_ORFS) do-cts
