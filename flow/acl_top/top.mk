@@ -9,6 +9,7 @@
 #   make top-grt         global route with repair
 #   make top-route       detailed route and fill cells
 #   make top-eco         two repair rounds on extracted parasitics, touched nets routed again
+#   make top-eco-clock   a last round for the receivers of the crossing clock nets
 #   make top-final       final reports, netlist, DEF
 #   make top-gds         GDS, merged with the partition's
 #   make top-congestion  global-route congestion of the detailed placement
@@ -21,7 +22,7 @@
 # 80 ps before the one that its clock-tree database gives, and the top hangs
 # the partitions on its tree by that figure.
 
-.PHONY: top-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-eco top-final top-gds top-congestion top-image
+.PHONY: top-views top-synth top-floorplan top-place top-dpl top-cts top-grt top-route top-eco top-eco-clock top-final top-gds top-congestion top-image
 
 TOP_NUM_CORES ?= 7
 
@@ -192,8 +193,34 @@ top-eco: top-route
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
 	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER)"
 
-top-final: top-eco
-	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco \
+# Last round: the receivers of the clock nets that cross a partition row
+# (eco_receivers.tcl plans, eco.tcl applies and repairs hold, eco_check.tcl
+# checks), in a folder of its own, on the ECO stage's result, which is kept
+# as 5_route_eco.odb. Its database replaces 5_route.odb.
+TOP_ECO_CLOCK := $(TOP_RES)/eco_clock
+top-eco-clock: top-eco
+	$(STAGE) top-eco-clock --stamp $(TOP_STAMPS)/eco_clock --after $(TOP_STAMPS)/eco \
+	  --outputs $(TOP_RES)/5_route.odb $(TOP_ECO_CLOCK)/eco_slew_plan.txt \
+	  --inputs flow/acl_top/eco_receivers.tcl flow/acl_top/eco.tcl flow/common/eco_check.tcl \
+	    flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
+	  --section $(TOP_CONFIG):eco \
+	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_eco.odb ] || [ $(TOP_STAMPS)/eco -nt $(TOP_RES)/5_route_eco.odb ]; then \
+	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_eco.odb; fi && \
+	    rm -rf $(TOP_ECO_CLOCK) && mkdir -p $(TOP_ECO_CLOCK) && \
+	    cp $(TOP_RES)/5_route_eco.odb $(TOP_ECO_CLOCK)/5_route_in.odb && \
+	    cp $(TOP_RES)/eco_after.spef $(TOP_ECO_CLOCK)/eco_in.spef && \
+	    cp $(TOP_RES)/5_eco_drc.rpt $(TOP_ECO_CLOCK)/5_eco_in_drc.rpt && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_receivers.tcl RUN_LOG_NAME_STEM=eco_receivers CORNERS=slow \
+	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) ECO_IN_ODB=5_route_in.odb ECO_IN_SPEF=eco_in.spef && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco_clock ECO_TAG=eco_clock ECO_REPAIRS='slew hold' \
+	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) ECO_IN_ODB=5_route_in.odb ECO_IN_SPEF=eco_in.spef ECO_IN_DRC=5_eco_in_drc.rpt && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_clock_check \
+	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) \
+	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER) && \
+	    cp $(TOP_ECO_CLOCK)/5_route.odb $(TOP_RES)/5_route.odb"
+
+top-final: top-eco-clock
+	$(STAGE) top-final --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco_clock \
 	  --outputs $(TOP_RES)/6_final.odb $(TOP_RES)/6_final.v $(TOP_RES)/6_final.def $(TOP_RES)/6_final.sdc \
 	  --inputs flow/acl_top/layer_rc.tcl \
 	  --section $(TOP_CONFIG):final \
