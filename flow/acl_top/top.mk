@@ -209,11 +209,11 @@ top-eco-clock: top-eco
 	    rm -rf $(TOP_ECO_CLOCK) && mkdir -p $(TOP_ECO_CLOCK) && \
 	    cp $(TOP_RES)/5_route_eco.odb $(TOP_ECO_CLOCK)/5_route_in.odb && \
 	    cp $(TOP_RES)/eco_after.spef $(TOP_ECO_CLOCK)/eco_in.spef && \
-	    cp $(TOP_RES)/5_eco_drc.rpt $(TOP_ECO_CLOCK)/5_eco_in_drc.rpt && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_receivers.tcl RUN_LOG_NAME_STEM=eco_receivers CORNERS=slow \
 	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) ECO_IN_ODB=5_route_in.odb ECO_IN_SPEF=eco_in.spef && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=eco_clock ECO_TAG=eco_clock ECO_REPAIRS='slew hold' \
-	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) ECO_IN_ODB=5_route_in.odb ECO_IN_SPEF=eco_in.spef ECO_IN_DRC=5_eco_in_drc.rpt && \
+	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) ECO_IN_ODB=5_route_in.odb ECO_IN_SPEF=eco_in.spef \
+	      ECO_IN_DRC=5_eco_drc.rpt ECO_OUT_DRC=5_eco_clock_drc.rpt && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_clock_check \
 	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) \
 	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER) && \
