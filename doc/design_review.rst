@@ -114,14 +114,14 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
    * - DR-20
      - If the clock trunk's first buffer stood in the channel, the port's BUFx4 would drive 147 um of M7 and the clock transition at that buffer would be 108 ps against 60 ps.
      - low
-     - The trunk's two root buffers stand in the north strip, 2 um from the clk pin, and the M7 runs start there.
-     - Sign-off clock slew at the top, and the clock-routing report
+     - The trunk's two root buffers stand in the north strip, 2 um from the clk pin, and the M7 runs start there. Each run down to the channel, and each feed of a north or south strip group, crosses a partition row as a net of its own with one BUFx16f driver, one load and a 0.16 um M7 wire, since no buffer can stand over the partition. Along the channel the trunk has a buffer at least every 60 um, the first beside its driver.
+     - Flat timing's clock-network slew at SS, FF and TT (sign-off's clock slew reads register clock pins only), and the clock-routing report
 
    * - DR-21
      - A clock gate joins the trunk group of the place where the gate stands, not where its registers stand. In top-route-4b the pair merge gate of column 3 stood at x = 458.6 um at placement, west of the column 2/3 boundary at 478.2 um, and joined column 2's channel group, whose driver is at 431.1 um. Its 27 registers stand between 462.7 and 604.7 um, up to 175 um from that driver, and the clock transition at ``g_column[3].u_merge/pair_priority[0]`` is 94.2 ps at TT against 60 ps.
      - high
      - Not fixed. Grouping each gate by the centre of its registers, and moving it there, was tried alone (top-route-4c): the gate joined column 3's group, but the worst clock transition at these registers stayed at 121.2 ps on the global route's parasitics at SS, because a leaf buffer below the gate drives 12 of them over about 100 um of channel (118.2 ps at ``pair_priority[0]``). The registers' spread along the channel and the tree builder's leaf clusters have to be dealt with as well. In the release (top-route-7) column 3's merge registers stand in two clumps, near x = 463 and x = 602 um, with one leaf buffer of the gate at each; the leaf at 500 um drives the 11 registers of the west clump and ``pair_priority[0]`` in the east clump, 100 um away (106.4 ps at SS), while the other leaf drives its 16 neighbours 4 um from it. A cfg_clk register, ``u_cmd_sync/settle_count[2]``, stands 65 um from its group's balancing buffer (121.3 ps at SS). Reconnecting each such register to the nearest leaf of the same gate or group, after the tree is built, is the fix to try. The flow now moves every register or clock gate more than 75 um from its clock driver to a sibling buffer of the same parent or to a half-way copy of its driver (row DR-29); in top-route-8 that took five sinks, and no routed top has been signed off with it yet.
-     - Sign-off clock slew at the top
+     - Sign-off clock slew at the top, and flat timing's clock-network slew
    * - DR-22
      - The key bus from the request register in the west strip to the partitions of column 3 is about 570 um and takes 687 ps through 14 repeaters (1.21 ps/um) at SS with the derate. With the request register levelled with the partitions' registers the hop keeps about 4 ps, and in top-route-4b it misses by 4.1 ps at sign-off and by 42.9 ps in flat timing.
      - high
@@ -161,7 +161,7 @@ Runs named ``+test=...`` are runs of the top-level testbench, described in the N
      - Copying a clock driver next to a far register (the fix of DR-21) moves the long wire onto the parent net, where the 60 ps clock limit applies as well but sign-off's clock-slew item, which reads register clock pins, does not look. The configuration response gate's copy would have put about 125 um on the cfg_clk branch buffer (75 to 85 ps estimated).
      - medium
      - A register or clock gate more than 75 um from its clock driver moves to a sibling buffer of the same parent within 37.5 um (three registers in the release), and otherwise to a copy of its driver placed half-way from the parent's driver to it (two).
-     - Sign-off clock slew, and the slew of every clock pin at SS after the tree
+     - Sign-off clock slew at register clock pins, and flat timing's slew of every clock-network pin at SS, FF and TT
    * - DR-30
      - The partition ECO repairs hold with the FF corner alone loaded, so nothing in that session guards setup at SS, and the stage's check only printed its figures.
      - low

@@ -11,7 +11,7 @@ It also carries the parser's 640-bit header bus across the block to the traffic 
 
 The block is built on ASAP7 at 1.05 GHz as one hardened partition (``acl_part``) placed eight times and a top (``acl_top``).
 With five verify lanes per partition, the size that the first synthesis set (see Sizing), it holds 10,240 rules in 56 SRAM macros.
-A carrier-edge variant of the die is qualified for 15 years at 105 C junction, so both levels are signed off at a long-life grade that adds an ageing derate to the usual on-chip variation.
+A carrier-edge variant of the die is qualified for 15 years at 105 C junction, so both levels are closed to a long-life grade that adds an ageing derate to the usual on-chip variation.
 
 The ports, registers and the outcome of every pair of colliding requests are given in the Noatak-ACL interface.
 The figures here are design figures. Measured results are in the run records, and the README names the run behind each one.

@@ -920,3 +920,54 @@ core's. "Not run" means the run stopped before that stage.
      - 0 (stage 55.2 min)
      - 197,263 (die)
      - Twelfth pass
+   * - part-route-15
+     - acl_part, flow of commit c78d1a1 (macro clock feeds built to length), 8 threads, from empty folders
+     - sign-off (whole run, with --record), PASS
+     - +41.6 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 20,430
+     - Thirteenth pass
+   * - top-cts-18a
+     - acl_top, trial: the previous trunk on this build's placement (7 threads)
+     - clock tree
+     - -52.3 (flow)
+     - -52.3
+     - -121.6 (before repair at global route)
+     - not run
+     - not run
+     - 197,263 (die)
+     - Thirteenth pass
+   * - top-cts-18b
+     - acl_top, trial: the trunk built to the clock limit, without clock_long_nets.tcl (7 threads)
+     - clock tree
+     - -52.2 (flow)
+     - -52.2
+     - -115.6 (before repair at global route)
+     - not run
+     - not run
+     - 197,263 (die)
+     - Thirteenth pass
+   * - top-route-18
+     - acl_top, commit e12e45f: the trunk built to the clock limit, on part-route-15's views, 12 threads from empty folders
+     - detailed route
+     - +21.8 (global route, after repair)
+     - 0
+     - -6.4 (global route, after repair)
+     - 0
+     - 0 (68.5 min)
+     - 197,263 (die)
+     - Thirteenth pass
+   * - top-eco-18
+     - acl_top, commit 0adf329: the ECO stage on top-route-18 (191 segments split, 36 repeaters, 12 drivers resized, 818 hold buffers), then top-eco-clock (2 receivers to BUFx4, 1 driver to BUFx16f, 95 hold buffers)
+     - sign-off (whole run, with --record), FAIL on setup
+     - -26.4 (sign-off, 14 pass-through inputs)
+     - -150.5
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0
+     - 197,263 (die)
+     - Thirteenth pass
+

@@ -13,7 +13,7 @@ ageing derate on every cell delay.
 
 ![Routed top](runs/images/acl_top_routed.png)
 
-The routed top of run top-eco-17 (the flow's own picture): eight partition
+The routed top of run top-eco-18 (the flow's own picture): eight partition
 copies in two rows of four, the centre channel between the rows, the port
 strips along the edges, and the top's M7 to M9 grid over all. Each partition
 holds seven SRAM macros in one row along its outer edge, with its pins facing
@@ -21,73 +21,73 @@ the channel.
 
 ## Status
 
-The figures below come from the partition part-route-14 (built at commit
-ea634f1 with `make part-gds`) and the top top-eco-17, which is top-route-14
-(`make top-gds TOP_NUM_CORES=12` at commit 49bad46) with the top's two-round
-ECO stage of commit 14d82a4 applied to its routed database
-(`make top-gds TOP_NUM_CORES=12`), and from the sign-off runs and own checks
-that read them with the pending rows of this commit (runs/tenth-pass.rst,
-runs/eleventh-pass.rst, runs/twelfth-pass.rst). The records and documents
-that describe them are in the commit that carries this README. Commit
-f56b04e changed only a comment in an input of the top's global route; the
-build folder's stamps of that stage and the detailed route were carried over
-that change by hand, so top-eco-17 was not laid out again. A build from
-empty folders lays the top out anew, and since the top's global route does
-not repeat exactly at a fixed thread count (runs/twelfth-pass.rst), it gives
-another layout, whose figures were not read.
+The figures below come from the partition part-route-15 and the top
+top-eco-18, both laid out from empty build folders with the flow of commit
+0adf329 (`make part-gds`, then `make top-gds TOP_NUM_CORES=12`), and from
+the sign-off runs and own checks that read them with the pending rows of
+this commit (runs/thirteenth-pass.rst). The records and documents that
+describe them are in the commit that carries this README. The top's global
+route does not repeat exactly at a fixed thread count
+(runs/twelfth-pass.rst), so another build from empty folders gives another
+top layout, whose figures were not read.
 
-Each level passes the sign-off command, but the design is not signed off:
-the flat timing and clock-routing checks fail (signoff/pending), and
-top-eco-17 did not come from one `make signoff` run from a clean checkout.
+The design is not signed off. The top's setup at SS misses on 14
+pass-through inputs (signoff/pending), and the flat timing and clock-routing
+checks fail (signoff/pending). The layouts did not come from one
+`make signoff` run.
 
-The partition's run gives `SIGNOFF PASS acl_part: 29 passed` (setup
-+55.9 ps, hold +3.6 ps, no router violation, IR drop 0.343%, 53.04 mW at the
+The partition's run gives `SIGNOFF PASS acl_part: 28 passed` (setup
++41.6 ps, hold +4.5 ps, no router violation, IR drop 0.456%, 53.15 mW at the
 workload).
 
-The top's run gives `SIGNOFF PASS acl_top: 29 passed` (setup +28.8 ps at
-SS, hold +1.2 ps at FF, no pin over the slew limit, IR drop 1.48% VSS and
-1.46% VDD, 452.6 mW at the workload). The key bus into column 3, the top's
-longest one-cycle hop, is buffered by plan and keeps +102.3 ps (review row
-DR-22). The top's ECO stage runs two rounds on the routed database: the
-first splits the key-bus segments whose own wire breaks the slew limit and
-repairs hold at FF; the second applies a plan read at SS from the first
-round's result (repeaters in the channels for far loads over 95 ps,
-stronger drivers for the rest) and repairs hold again
-(runs/twelfth-pass.rst). The flow's full ECO repair, which did not route
-clean in the strips, last ran at commit e3f51c7 (top-eco-14); its script,
-flow/common/eco.tcl, still serves the partition.
+The top's run printed `SIGNOFF FAIL acl_top (not signed off): 28 passed;
+failed: slack`: setup -26.4 ps at SS on 14 pass-through inputs into their
+stage-1 registers, hold +3.6 ps at FF, no pin over the slew limit, IR drop
+1.43% VDD and 1.36% VSS, 454.6 mW at the workload. With the setup row now in
+signoff/pending, a run of the slack group alone gives `SIGNOFF PARTIAL`
+with that item open. The clock trunk is built to the 60 ps clock limit
+(runs/thirteenth-pass.rst), which raised the mean clock arrival at the port
+registers from 547.1 to 618.5 ps at SS; a port budget counts from that mean
+with the grade's late and early derates on the two clock paths, so the
+pass-through inputs lost the setup margin that they had. The top's ECO stage
+runs two rounds on the routed database (key-bus segments and hold at FF,
+then a slew plan read at SS), and a last round (top-eco-clock) gives the
+receivers of the clock nets that cross a partition row a BUFx4, and a clock
+net with a pin over 55 ps at SS a BUFx16f driver, and repairs hold again.
 
-Every miss of the own checks stands in signoff/pending. Figures that time SRAM paths rest on
-the SRAMs' typical-only views (with the 10% derate), and the top's rest on
-the partition's views as well, so all timing, power and IR figures are
-estimates.
+Every miss of the own checks stands in signoff/pending, and the clock-slew
+items of the last reading of the previous layout are under Known issues.
+Figures that time SRAM paths rest on the SRAMs' typical-only views (with the
+10% derate), and the top's rest on the partition's views as well, so all
+timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.000 (`FIGURE lookups_per_cycle`) | bench, `+test=workload` |
 | Latency | fixed, at most 17 cycles | 12 in every run, spread 0 | bench, all runs |
-| Partition setup, SS | met with the grade's derates | +55.9 ps (sign-off, both modes) | part-route-14 |
-| Partition hold, FF and SS | met | +3.6 ps | part-route-14 |
-| Partition DRC / LVS | clean | router 0; KLayout deck (on the 45 of 224 windows that sign-off draws) and LVS pass | part-route-14 |
-| Partition slew, clock slew | 100 ps / 60 ps | pass / pass | part-route-14 |
-| Partition IR drop | 0.5% share of 2% | 0.343% VSS, 0.332% VDD | part-route-14 |
-| Partition power | | 53.04 mW at the workload | part-route-14 |
-| Top setup / hold, SS and FF | met | +28.8 ps at SS / +1.2 ps at FF at sign-off; flat: +25.0 ps at SS / -8.8 ps at FF (208 input endpoints) | top-eco-17 with part-route-14 |
-| Top power | | 452.6 mW at the workload, TT | top-eco-17 |
-| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-17 |
-| Top IR drop | 1.5% share of 2% | 1.46% VDD, 1.48% VSS | top-eco-17 |
-| Top max transition | 100 ps | pass at every corner, 95.0 ps worst at SS | top-eco-17 |
-| Top clock transition | 60 ps | pass, 30.2 ps worst at TT | top-eco-17 |
-| Port skew, top | sign-off's bar (47.6 ps) | 28.1 ps at SS, pass | top-eco-17 |
-| Partitions against the top's registers | level | 5.1 ps before to 7.0 ps after at SS, 1.7 to 21.9 ps before at FF (flat timing) | top-eco-17 with part-route-14 |
-| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.0 um) and 65 vias off in the partition; 107 wires (143.8 um) and 63 vias off at the top | part-route-14, top-eco-17 |
-| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-14, top-eco-17 |
+| Partition setup, SS | met with the grade's derates | +41.6 ps (sign-off, both modes) | part-route-15 |
+| Partition hold, FF and SS | met | +4.5 ps | part-route-15 |
+| Partition DRC / LVS | clean | router 0; KLayout deck (on the windows that sign-off draws) and LVS pass | part-route-15 |
+| Partition slew | 100 ps | pass, 88.9 ps worst at SS | part-route-15 |
+| Partition clock-network slew | 60 ps | pass, 55.1 ps worst at SS (flat timing, partition alone) | part-route-15 |
+| Partition IR drop | 0.5% share of 2% | 0.456% VDD, 0.448% VSS | part-route-15 |
+| Partition power | | 53.15 mW at the workload | part-route-15 |
+| Top setup / hold, SS and FF | met | -26.4 ps at SS (14 pass-through inputs) / +3.6 ps at FF at sign-off; flat: -32.5 ps at SS (18) / -4.5 ps at FF (253 input endpoints) | top-eco-18 with part-route-15 |
+| Top power | | 454.6 mW at the workload, TT | top-eco-18 |
+| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-18 |
+| Top IR drop | 1.5% share of 2% | 1.43% VDD, 1.36% VSS | top-eco-18 |
+| Top max transition | 100 ps | pass at every corner, 97.4 ps worst at SS | top-eco-18 |
+| Top clock-network slew | 60 ps | pass, 55.7 ps worst at SS, 52.1 at TT, 50.4 at FF (flat timing, every mode) | top-eco-18 with part-route-15 |
+| Port skew, top | sign-off's bar (47.6 ps) | 24.1 ps at SS, pass | top-eco-18 |
+| Partitions against the top's registers | level | 12.7 ps before to 13.8 ps after at SS, 21.5 ps before to 1.0 ps after at FF (flat timing) | top-eco-18 with part-route-15 |
+| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.9 um) and 64 vias off in the partition; 176 wires (229.9 um) and 118 vias off at the top | part-route-15, top-eco-18 |
+| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-15, top-eco-18 |
 | Four-state start | no control output unknown after reset | pass | RTL of 14d82a4 (unchanged since ea634f1) |
-| Partition utilization | 52% | 54.4% after routing | part-route-14 |
-| Top SLVT share | at most 32% | 12.1% (partition 14.0%) | top-eco-17, part-route-14 |
+| Partition utilization | 52% | 54.4% after routing | part-route-15 |
+| Top SLVT share | at most 32% | 11.5% (partition 14.0%) | top-eco-18, part-route-15 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | goals of the locked limits |
-| Mutants | all killed | partition pass; top and control 100% | part-route-14, top-eco-17 sign-off runs |
-| Coverage, top | | lines and branches 100% | top-eco-17 sign-off run |
+| Mutants | all killed | partition pass; top and control 100% | part-route-15, top-eco-18 sign-off runs |
+| Coverage, top | | lines and branches 100% | top-eco-18 sign-off run |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
@@ -141,7 +141,7 @@ and the project's own checks, which `signoff` does not make:
 | `scan-shift` | scripts/scan_shift.py | shifts a pattern through every chain of both levels; fails on a broken chain, one over 400 flops, one that mixes clocks or ends on a synchronizer |
 | `fourstate` | scripts/fourstate.py | Icarus run from power-up with unknown SRAM contents; fails on any unknown control output or control register from the edge at which its reset acts (the command crossing's acknowledge and taken from the edge at which the request that the config reset clears reaches them) |
 | `check-final` | scripts/check_floorplan.py | utilization, keep-outs, pin sides, macro orientation, the M6 band, SLVT share, chains and routing layers |
-| `flat-timing` | scripts/flat_timing.py | both netlists linked flat, each copy's parasitics, every mode at SS and FF; clock skew and insertion delay across the levels |
+| `flat-timing` | scripts/flat_timing.py | the partition alone, then both netlists linked flat with each copy's parasitics, every mode at SS, FF and TT; clock skew and insertion delay across the levels; every pin of the clock network against the grade's 60 ps clock limit, which sign-off's slew item does not apply (the timer holds a propagated clock pin to the data limit) |
 | `clock-routes` | scripts/clock_routes.py | every trunk segment of both levels with its layer; fails on one off M5-M6 (partition) or M6-M7 (top) |
 
 Each of these is seen to fail on a bad input from tests/cases/ (`scan_break.py`,
@@ -164,24 +164,43 @@ a missing or empty view (doc/integration.rst).
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by `make`.
 
-## Open
+## Known issues
 
-Every open item of the own checks stands in signoff/pending with its figure; sign-off has none. In short:
+Every open item stands in signoff/pending with its figure. In short:
 
-- Flat timing: hold -8.8 ps at FF on 208 endpoints, the pass-through and
-  request inputs into their first registers, whose port budget in the flat
-  session counts from the mean of both levels' registers (2 to 22 ps
-  earlier at FF than the top's own), and 2 unconstrained endpoints in shift
-  mode. Setup and SS hold pass.
-- The clock-routing report fails at both levels (short escapes near pins and
-  in the small gated trees); the segments were not read one by one.
-- Thin margins at the top: hold at FF passes by 1.2 ps, the VSS drop by
-  0.02% of the supply at the east end of the south strip, and the register
-  trunk's centre net reads 95.0 ps of slew at SS (runs/twelfth-pass.rst).
-- The key bus's held segments partly run on M2 to M4, so the ECO splits 215
-  of them over its two rounds. A layer rule for them, or shorter segments,
+- Top setup at SS: -26.4 ps on 14 pass-through inputs into their stage-1
+  registers (`acl_top:slack:setup/func/SS`). The trunk built to the clock
+  limit raised the mean clock arrival at SS from 547.1 to 618.5 ps, and a
+  port path carries the grade's derates on all of it; the inputs' hold
+  buffers take the rest (runs/thirteenth-pass.rst).
+- Flat timing: setup -32.5 ps at SS on 18 of the same inputs, hold -4.5 ps
+  at FF on 253 of them, whose port budget in the flat session counts from
+  the mean of both levels' registers, and 2 unconstrained endpoints in shift
+  mode.
+- The clock-routing report fails at both levels: 91 wires and 64 vias off
+  M5-M6 in the partition, 176 wires and 118 vias off M6-M7 at the top, up
+  from 107 and 63 with the new trunk's buffers; the segments were not read
+  one by one.
+- The clock-network slew items read on commit 1a42a40
+  (`acl_part:electrical:slew/func/SS`, `acl_part:electrical:slew/func/TT`,
+  `acl_part:electrical:slew/shift/SS`, `acl_part:electrical:slew/shift/TT`,
+  `acl_top:electrical:slew/func/SS`, `acl_top:electrical:slew/func/TT`,
+  `acl_top:electrical:slew/func/FF`, `acl_top:electrical:slew/shift/SS`
+  and the top's shift-mode items at TT and FF) are no longer misses: on
+  part-route-15 and top-eco-18 no clock-network pin is over 60 ps at SS, TT
+  or FF in either mode (flat timing; partition 55.1 ps and top 55.7 ps worst
+  at SS). Sign-off's own slew item does not read these pins, so flat timing
+  is the check that does. The margins are 4 to 5 ps at SS.
+- The kit's extraction rules hold one M7 width, so the 0.16 um M7 of the
+  clock nets that cross a partition row reads at the thin wire's
+  resistance; the width's gain is in no figure here.
+- Thin margins: hold at FF passes by 3.6 ps at the top, and the partition's
+  VDD drop by 0.044% of the supply, at its new BUFx16f beside an SRAM clock
+  pin.
+- The key bus's held segments partly run on M2 to M4, so the ECO splits 191
+  of them in its first round. A layer rule for them, or shorter segments,
   is not built yet.
-- A build from empty folders gives another top layout than top-eco-17 (the
+- A build from empty folders gives another top layout than top-eco-18 (the
   global route does not repeat exactly), and it was not run to read its
   figures.
 - The pass-through inputs' port buffers stand in the stage-1 regions, so each
