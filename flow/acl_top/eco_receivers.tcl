@@ -1,4 +1,5 @@
-# Clock pins near the clock limit, a plan for the top's last ECO round
+# Clock pins near the clock limit, and hold buffers on input paths that miss
+# setup, a plan for the top's last ECO round
 #
 # A clock net that crosses a partition row has about 140 um of M7 and no
 # room for a buffer (clock_trunk.tcl). The kit's extraction rules hold one
@@ -78,5 +79,36 @@ foreach net [$block getNets] {
   puts $plan "# [$net getName]: $text"
   incr drivers
 }
+
+# Input paths that miss setup at SS through hold buffers
+# The hold repair at FF puts BUFx2 cells on the pass-through inputs, and with
+# the deeper trunk some of those inputs then miss setup at SS while their
+# hold at FF keeps 54 to 65 ps. Each such hold buffer becomes a BUFx4f of
+# its threshold voltage, which is faster at both corners; the round's hold
+# repair at FF then adds back what hold needs.
+set hold_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [get_property $path startpoint]]
+  if { [get_ports -quiet $start] eq "" } {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst eq "NULL" || ![string match hold* [$inst getName]] } {
+      continue
+    }
+    if { [regexp {^BUFx2_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]
+         && [lsearch -exact $hold_buffers [$inst getName]] < 0 } {
+      lappend hold_buffers [$inst getName]
+      puts $plan "resize [$inst getName] BUFx4f_$flavour"
+      puts $plan "# on $start, [format %.1f [get_property $path slack]] ps at $::env(CORNERS)"
+    }
+  }
+}
 close $plan
-utl::info FLW 9134 "Clock pins over $target ps: $receivers crossing receivers to BUFx4, $drivers drivers to BUFx16f"
+utl::info FLW 9134 "Clock pins over $target ps: $receivers crossing receivers to BUFx4, $drivers drivers to BUFx16f;\
+  [llength $hold_buffers] hold buffers on input paths under 0 ps of setup to BUFx4f"
