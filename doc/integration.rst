@@ -8,8 +8,8 @@ Lookups enter on the west edge and results leave on the east edge exactly 12 cyc
 The parser's 640-bit header bus crosses the block from west to east in two register stages, and tables are loaded through a register port on ``cfg_clk`` at 250 MHz on the north edge.
 The ports, registers and transfer rules are given in the Noatak-ACL interface, and this note adds what the chip's floorplan, clock tree, power grid and test need.
 
-This note describes the layout that is handed off: the partition part-route-15 and the top top-eco-18, which is top-route-18 with the top's ECO stage and its last round for the clock receivers applied to its routed database (flow of commit 0adf329).
-The design is not signed off: the partition passes the sign-off command, the top misses setup at SS by 26.4 ps on 14 pass-through inputs, and the flat timing and clock-routing checks fail; all three stay listed as pending in the sign-off configuration, and the layouts did not come from one ``make signoff`` run.
+This note describes the layout that is handed off: the partition part-route-15 and the top top-eco-19, which is top-route-18 with the top's ECO stage and its last round applied to its routed database (flow of commit 4d4d4e4).
+Each level passes the sign-off command, but the design is not signed off: the flat timing and clock-routing checks fail and stay listed as pending in the sign-off configuration, and the layouts did not come from one ``make signoff`` run.
 Every timing figure below comes from those sign-off runs and is an estimate, because the SRAM paths inside the partitions rest on the macros' typical-only views with a 10% derate, and the top is timed on the partitions' views.
 
 
@@ -18,7 +18,7 @@ Ports
 
 Every port budget is the external delay from the block's mean clock arrival at its port registers, as a maximum, and every minimum delay is 0.
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 10 fF.
-Pin positions are those of top-eco-18, measured from the block's lower-left corner.
+Pin positions are those of top-eco-19, measured from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ Clocks
 
 The budgets above follow the mean arrival of each clock at the top's own registers, so the chip's tree must treat each clock pin as a sink with the insertion delay below.
 A chip register that launches into the block or captures from it then sees the same edge as the block's port registers, and has the whole budget for its clock-to-output and wire.
-The figures are the mean clock arrivals of the sign-off run of top-eco-18, in mode ``func``, with the grade's derates applied, and they are estimates.
+The figures are the mean clock arrivals of the sign-off run of top-eco-19, in mode ``func``, with the grade's derates applied, and they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -111,20 +111,20 @@ The figures are the mean clock arrivals of the sign-off run of top-eco-18, in mo
      - ``clk``
      - ``cfg_clk``
    * - SS (0.63 V, 100 C)
-     - 618.5 ps
-     - 390.9 ps
+     - 618.6 ps
+     - 390.8 ps
    * - TT (0.70 V, 25 C)
-     - 467.9 ps
+     - 468.0 ps
      - 289.3 ps
    * - FF (0.77 V, 0 C)
      - 380.3 ps
      - 230.8 ps
 
 Port skew is the largest distance of a port register's arrival from the mean, against sign-off's bar of 47.6 ps.
-For ``clk`` it is 24.1 ps at SS in top-eco-18, and sign-off passes it at every corner.
+For ``clk`` it is 24.1 ps at SS in top-eco-19, and sign-off passes it at every corner.
 In ``shift`` both pins run at 100 MHz on the same trees.
 
-The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins. In the view of top-eco-18 the maximum arc of ``clk`` is 618.5 ps at SS, rising, the mean arrival of the table, but the minimum arc is 289.7 ps, far below any register's arrival. Why the tool writes the minimum so was not traced.
+The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins. In the view of top-eco-19 the maximum arc of ``clk`` is 618.5 ps at SS, rising, the mean arrival of the table within 0.1 ps, but the minimum arc is 289.7 ps, far below any register's arrival. Why the tool writes the minimum so was not traced.
 The chip's tree should be balanced to the table above, not to those arcs.
 
 
@@ -186,7 +186,7 @@ The static IR drop limit of 2% per rail is shared as 0.5% inside a partition and
      - Run
    * - Power at the workload (TT, ``+test=workload``)
      - 454.6 mW, of which 425.2 mW in the partitions' SRAM macros
-     - top-eco-18
+     - top-eco-19
    * - Power of one partition at the workload
      - 53.15 mW
      - part-route-15
@@ -195,7 +195,7 @@ The static IR drop limit of 2% per rail is shared as 0.5% inside a partition and
      - part-route-15
    * - Top IR drop, VDD and VSS (limit 1.5%)
      - 1.43% and 1.36%
-     - top-eco-18
+     - top-eco-19
 
 The SRAM macros' power is what their Liberty states, so the power and drop figures are estimates.
 
@@ -206,7 +206,7 @@ Scan
 The block is full scan with 88 chains, each with its own port pair.
 Chains 0 to 79 belong to the partitions (ten each, partition p on bits 10p to 10p + 9), chains 80 to 86 to the top on ``clk`` and chain 87 to the top on ``cfg_clk``.
 No chain holds more than 400 flops, and none mixes clocks.
-The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/check_floorplan.py and scripts/scan_shift.py on part-route-15 and top-eco-18).
+The partition chains hold 296 or 297 flops and the top's 277 to 313 (scripts/check_floorplan.py and scripts/scan_shift.py on part-route-15 and top-eco-19).
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ Views
 =====
 
 ``make handoff`` writes the views into build/handoff/ from the routed databases of both levels, and its MANIFEST.tsv lists every file with its level, kind, corner or mode, source database with its SHA-256, the commit of the checkout and its size.
-The views handed off were written from part-route-15 and top-eco-18 (30 views, manifest of the checkout of commit 0adf329 with the records of that layout not yet committed, which the manifest marks as modified).
+The views handed off were written from part-route-15 and top-eco-19 (30 views, manifest of the checkout of commit 4d4d4e4 with the records of that layout not yet committed, which the manifest marks as modified).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The views handed off were written from part-route-15 and top-eco-18 (30 views, m
 
 The SDC files take their clock reference from the sign-off tool's ``at_mean_arrival`` procedure, which returns the register clock pin nearest the mean arrival as ``-reference_pin``, so a chip-level run needs that procedure or a fixed reference pin in its place.
 The top's Liberty views are written on the partition views of the same hand-off, which include the partition's routed wire parasitics.
-The partition views that top-eco-18 was built and timed with were written the same way, one corner a session from the routed partition with its extracted parasitics.
+The partition views that top-eco-19 was built and timed with were written the same way, one corner a session from the routed partition with its extracted parasitics.
 
 
 Estimates

@@ -962,7 +962,7 @@ core's. "Not run" means the run stopped before that stage.
      - Thirteenth pass
    * - top-eco-18
      - acl_top, commit 0adf329: the ECO stage on top-route-18 (191 segments split, 36 repeaters, 12 drivers resized, 818 hold buffers), then top-eco-clock (2 receivers to BUFx4, 1 driver to BUFx16f, 95 hold buffers)
-     - sign-off (whole run, with --record), FAIL on setup
+     - sign-off (whole run, with --record), FAIL on setup; its database is replaced by top-eco-19
      - -26.4 (sign-off, 14 pass-through inputs)
      - -150.5
      - +3.6 (sign-off, FF)
@@ -970,4 +970,13 @@ core's. "Not run" means the run stopped before that stage.
      - 0
      - 197,263 (die)
      - Thirteenth pass
-
+   * - top-eco-19
+     - acl_top, commit 4d4d4e4: as top-eco-18, the last round also with 116 hold buffers on input paths under 0 ps of setup made BUFx4f (95 hold buffers added)
+     - sign-off (whole run, with --record), PASS
+     - +20.9 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (round 25.9 min)
+     - 197,263 (die)
+     - Thirteenth pass

@@ -14,7 +14,8 @@ the clock network either.
 
 The build folders of this machine were empty, so both levels were laid out
 again from scratch with the changes below: part-route-15 (commit c78d1a1's
-partition flow, 8 threads) and top-route-18, top-eco-18 (12 threads).
+partition flow, 8 threads) and top-route-18 with its ECOs top-eco-18 and
+top-eco-19 (12 threads). top-eco-19 is the layout handed off.
 
 The own check
 -------------
@@ -243,14 +244,79 @@ buffers along the channel, the BUFx16f crossings, the BUFx4 receivers), so
 about 12 ps more. The same inputs are the tightest for hold at FF, and the
 ECO's hold repair put five BUFx2 on ``pt_in[66]`` (about 250 ps at SS).
 Fewer trunk buffers (a longer step than 60 um where the slew allows it) or
-less insertion delay at the top are the fixes to try; neither was run in
-this pass.
+less insertion delay at the top are the fixes for the cause; neither was run
+in this pass.
+
+An OpenSTA session on the sign-off parasitics of top-eco-18 (SS and FF,
+the committed constraints, the partition's views) reproduced the -26.4 ps
+and read the hold of the 14 failing endpoints at FF: +54.4 to +64.7 ps. The
+hold buffers on them were more than their hold needs.
+
+top-eco-19
+----------
+
+The planner of the last round (commit 4d4d4e4) also plans each ``hold*``
+BUFx2 on the data path of an input that misses setup at SS as a BUFx4f of
+its threshold voltage. The round ran again on the ECO stage's result of
+top-route-18: 116 hold buffers and the same three clock resizes, 95 hold
+buffers added at FF, 410 nets routed again to 0 violations in 25.9 minutes,
+FF check +3.67 ps.
+
+Sign-off of top-eco-19 (whole run, with ``--record``; a first whole run was
+stopped once its slack group had failed on the setup row left in
+signoff/pending with nothing under it, and the row was removed)::
+
+   PASS  slack        36 of 36 items passed, 55 s
+   SIGNOFF PASS acl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-eco-17
+     - top-eco-18
+     - top-eco-19
+   * - Setup at SS
+     - +28.8 ps
+     - -26.4 ps (14 endpoints)
+     - +20.9 ps (``pt_in[507]``)
+   * - Hold at FF
+     - +1.2 ps
+     - +3.6 ps
+     - +3.7 ps
+   * - Data slew, worst at SS
+     - 95.0 ps
+     - 97.4 ps
+     - 95.1 ps
+   * - Clock-network slew, worst at SS (flat timing)
+     - not read (the reading of 1a42a40 found 15 pins over, 95.1 ps)
+     - 55.7 ps
+     - 55.7 ps
+   * - Flat timing setup at SS / hold at FF
+     - +25.0 / -8.8 ps (208)
+     - -32.5 / -4.5 ps (253)
+     - +14.8 / -5.1 ps (292)
+   * - IR drop, VDD / VSS
+     - 1.46% / 1.48%
+     - 1.43% / 1.36%
+     - 1.43% / 1.36%
+   * - Power at TT, workload
+     - 452.6 mW
+     - 454.6 mW
+     - 454.6 mW
+
+Port skew 24.1 ps at SS; mean clock arrival at the port registers 618.6 ps
+at SS, 468.0 ps at TT, 380.3 ps at FF. Routing, DRC (the deck's 258 rules
+on the windows that sign-off draws), LVS, equivalence, clocks (33.1 ps at
+the register clock pins at TT), bench, gate-level simulation, coverage and
+mutants pass.
 
 Own checks
 ----------
 
-On the final databases of part-route-15 and top-eco-18 and the sign-off
-runs' parasitics:
+On the final databases of part-route-15 and top-eco-19 and the sign-off
+runs' parasitics (clock_routes, check_floorplan and scan_shift read the
+same on top-eco-18):
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +327,11 @@ runs' parasitics:
      - pass; slowest clock-network pin 55.1 ps at SS, 42.7 ps at TT, 38.8 ps
        at FF, in both modes
    * - flat_timing, whole hierarchy
-     - fail: setup -32.5 ps at SS on 18 endpoints and hold -4.5 ps at FF on
-       253, the pass-through inputs into their stage-1 registers; 2
-       unconstrained endpoints in shift mode. No clock-network pin over 60
-       ps at any corner or mode: ``clkgroup_6/A`` 55.7 ps at SS, 52.1 ps at
-       TT, 50.4 ps at FF
+     - fail: hold -5.1 ps at FF on 292 endpoints, the pass-through inputs
+       into their stage-1 registers; 2 unconstrained endpoints in shift
+       mode; setup +14.8 ps at SS. No clock-network pin over 60 ps at any
+       corner or mode: ``clkgroup_6/A`` 55.7 ps at SS, 52.1 ps at TT, 50.4
+       ps at FF (top-eco-18: setup -32.5 ps on 18, hold -4.5 ps on 253)
    * - clock_routes
      - fail: partition 91 wires (150.9 um) and 64 vias off M5-M6; top 176
        wires (229.9 um) and 118 vias off M6-M7 (top-eco-17: 107, 143.8 um,
@@ -277,19 +343,21 @@ runs' parasitics:
    * - fourstate (RTL unchanged)
      - pass
 
-In flat timing the partitions' registers are clocked 12.7 ps before to 13.8
+In flat timing the partitions' registers are clocked 12.8 ps before to 13.8
 ps after the top's at SS and 21.5 ps before to 1.0 ps after at FF.
 
-``make handoff`` wrote the views of part-route-15 and top-eco-18 (30 views,
-manifest PASS) from the checkout of 0adf329 with this pass's records not
+``make handoff`` wrote the views of part-route-15 and top-eco-19 (30 views,
+manifest PASS) from the checkout of 4d4d4e4 with this pass's records not
 yet committed, which the manifest marks as modified.
 
 Open after this pass
 --------------------
 
-- Top setup at SS on 14 pass-through inputs (pending), and flat timing's
-  setup and hold on the same inputs (pending, flat_timing). Fewer trunk
-  buffers or less insertion delay at the top were not tried.
+- Flat timing's hold at FF on the pass-through inputs and the 2
+  unconstrained shift endpoints (pending, flat_timing). The top's own setup
+  on these inputs keeps +20.9 ps at SS only through the last round's faster
+  hold buffers; fewer trunk buffers or less insertion delay at the top were
+  not tried.
 - The clock-routing report at both levels (pending), now with more off-layer
   segments at the top.
 - The CTS balancing reads the crossing nets on placement estimates, which

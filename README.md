@@ -13,7 +13,7 @@ ageing derate on every cell delay.
 
 ![Routed top](runs/images/acl_top_routed.png)
 
-The routed top of run top-eco-18 (the flow's own picture): eight partition
+The routed top of run top-eco-19 (the flow's own picture): eight partition
 copies in two rows of four, the centre channel between the rows, the port
 strips along the edges, and the top's M7 to M9 grid over all. Each partition
 holds seven SRAM macros in one row along its outer edge, with its pins facing
@@ -22,8 +22,9 @@ the channel.
 ## Status
 
 The figures below come from the partition part-route-15 and the top
-top-eco-18, both laid out from empty build folders with the flow of commit
-0adf329 (`make part-gds`, then `make top-gds TOP_NUM_CORES=12`), and from
+top-eco-19, both laid out from empty build folders with the flow of commit
+4d4d4e4 (`make part-gds`, then `make top-gds TOP_NUM_CORES=12`; the top's
+last ECO round ran a second time after its planner changed), and from
 the sign-off runs and own checks that read them with the pending rows of
 this commit (runs/thirteenth-pass.rst). The records and documents that
 describe them are in the commit that carries this README. The top's global
@@ -31,29 +32,28 @@ route does not repeat exactly at a fixed thread count
 (runs/twelfth-pass.rst), so another build from empty folders gives another
 top layout, whose figures were not read.
 
-The design is not signed off. The top's setup at SS misses on 14
-pass-through inputs (signoff/pending), and the flat timing and clock-routing
-checks fail (signoff/pending). The layouts did not come from one
-`make signoff` run.
+Each level passes the sign-off command, but the design is not signed off:
+the flat timing and clock-routing checks fail (signoff/pending), and the
+layouts did not come from one `make signoff` run.
 
 The partition's run gives `SIGNOFF PASS acl_part: 28 passed` (setup
 +41.6 ps, hold +4.5 ps, no router violation, IR drop 0.456%, 53.15 mW at the
 workload).
 
-The top's run printed `SIGNOFF FAIL acl_top (not signed off): 28 passed;
-failed: slack`: setup -26.4 ps at SS on 14 pass-through inputs into their
-stage-1 registers, hold +3.6 ps at FF, no pin over the slew limit, IR drop
-1.43% VDD and 1.36% VSS, 454.6 mW at the workload. With the setup row now in
-signoff/pending, a run of the slack group alone gives `SIGNOFF PARTIAL`
-with that item open. The clock trunk is built to the 60 ps clock limit
-(runs/thirteenth-pass.rst), which raised the mean clock arrival at the port
-registers from 547.1 to 618.5 ps at SS; a port budget counts from that mean
-with the grade's late and early derates on the two clock paths, so the
-pass-through inputs lost the setup margin that they had. The top's ECO stage
-runs two rounds on the routed database (key-bus segments and hold at FF,
-then a slew plan read at SS), and a last round (top-eco-clock) gives the
-receivers of the clock nets that cross a partition row a BUFx4, and a clock
-net with a pin over 55 ps at SS a BUFx16f driver, and repairs hold again.
+The top's run gives `SIGNOFF PASS acl_top: 29 passed` (setup +20.9 ps at
+SS, hold +3.7 ps at FF, no pin over the slew limit, IR drop 1.43% VDD and
+1.36% VSS, 454.6 mW at the workload). The clock trunk is built to the 60 ps
+clock limit (runs/thirteenth-pass.rst), which raised the mean clock arrival
+at the port registers from 547.1 to 618.6 ps at SS; a port budget counts
+from that mean with the grade's late and early derates on the two clock
+paths, so the pass-through inputs are the top's tightest paths at both
+corners. The top's ECO stage runs two rounds on the routed database
+(key-bus segments and hold at FF, then a slew plan read at SS), and a last
+round (top-eco-clock) gives the receivers of the clock nets that cross a
+partition row a BUFx4, a clock net with a pin over 55 ps at SS a BUFx16f
+driver, and each hold buffer on an input path that misses setup at SS a
+BUFx4f, and repairs hold again. Without that last step the same layout
+missed setup by 26.4 ps on 14 pass-through inputs (top-eco-18).
 
 Every miss of the own checks stands in signoff/pending, and the clock-slew
 items of the last reading of the previous layout are under Known issues.
@@ -72,22 +72,22 @@ timing, power and IR figures are estimates.
 | Partition clock-network slew | 60 ps | pass, 55.1 ps worst at SS (flat timing, partition alone) | part-route-15 |
 | Partition IR drop | 0.5% share of 2% | 0.456% VDD, 0.448% VSS | part-route-15 |
 | Partition power | | 53.15 mW at the workload | part-route-15 |
-| Top setup / hold, SS and FF | met | -26.4 ps at SS (14 pass-through inputs) / +3.6 ps at FF at sign-off; flat: -32.5 ps at SS (18) / -4.5 ps at FF (253 input endpoints) | top-eco-18 with part-route-15 |
-| Top power | | 454.6 mW at the workload, TT | top-eco-18 |
-| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-18 |
-| Top IR drop | 1.5% share of 2% | 1.43% VDD, 1.36% VSS | top-eco-18 |
-| Top max transition | 100 ps | pass at every corner, 97.4 ps worst at SS | top-eco-18 |
-| Top clock-network slew | 60 ps | pass, 55.7 ps worst at SS, 52.1 at TT, 50.4 at FF (flat timing, every mode) | top-eco-18 with part-route-15 |
-| Port skew, top | sign-off's bar (47.6 ps) | 24.1 ps at SS, pass | top-eco-18 |
-| Partitions against the top's registers | level | 12.7 ps before to 13.8 ps after at SS, 21.5 ps before to 1.0 ps after at FF (flat timing) | top-eco-18 with part-route-15 |
-| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.9 um) and 64 vias off in the partition; 176 wires (229.9 um) and 118 vias off at the top | part-route-15, top-eco-18 |
-| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-15, top-eco-18 |
+| Top setup / hold, SS and FF | met | +20.9 ps at SS / +3.7 ps at FF at sign-off; flat: +14.8 ps at SS / -5.1 ps at FF (292 input endpoints) | top-eco-19 with part-route-15 |
+| Top power | | 454.6 mW at the workload, TT | top-eco-19 |
+| Top DRC / LVS | clean | router 0; KLayout deck (258 rules, on the windows that sign-off draws) and LVS pass | top-eco-19 |
+| Top IR drop | 1.5% share of 2% | 1.43% VDD, 1.36% VSS | top-eco-19 |
+| Top max transition | 100 ps | pass at every corner, 95.1 ps worst at SS | top-eco-19 |
+| Top clock-network slew | 60 ps | pass, 55.7 ps worst at SS, 52.1 at TT, 50.4 at FF (flat timing, every mode) | top-eco-19 with part-route-15 |
+| Port skew, top | sign-off's bar (47.6 ps) | 24.1 ps at SS, pass | top-eco-19 |
+| Partitions against the top's registers | level | 12.8 ps before to 13.8 ps after at SS, 21.5 ps before to 1.0 ps after at FF (flat timing) | top-eco-19 with part-route-15 |
+| Clock trunks on their layers | M5-M6 / M6-M7 | 91 wires (150.9 um) and 64 vias off in the partition; 176 wires (229.9 um) and 118 vias off at the top | part-route-15, top-eco-19 |
+| Scan | chains of at most 400 flops | 88 chains; shift simulation passes | part-route-15, top-eco-19 |
 | Four-state start | no control output unknown after reset | pass | RTL of 14d82a4 (unchanged since ea634f1) |
 | Partition utilization | 52% | 54.4% after routing | part-route-15 |
-| Top SLVT share | at most 32% | 11.5% (partition 14.0%) | top-eco-18, part-route-15 |
+| Top SLVT share | at most 32% | 11.5% (partition 14.0%) | top-eco-19, part-route-15 |
 | Top outline | about 2:1, channels at most 12 um | 645.41 x 305.64 um, channels 11.66 to 11.88 um | goals of the locked limits |
-| Mutants | all killed | partition pass; top and control 100% | part-route-15, top-eco-18 sign-off runs |
-| Coverage, top | | lines and branches 100% | top-eco-18 sign-off run |
+| Mutants | all killed | partition pass; top and control 100% | part-route-15, top-eco-19 sign-off runs |
+| Coverage, top | | lines and branches 100% | top-eco-19 sign-off run |
 
 The partition holds fewer cells than the plan's 21,500. Its size parameter
 `LANES` was set to 5, the legal value nearest that count (runs/part-lanes-trial.rst),
@@ -168,15 +168,11 @@ a missing or empty view (doc/integration.rst).
 
 Every open item stands in signoff/pending with its figure. In short:
 
-- Top setup at SS: -26.4 ps on 14 pass-through inputs into their stage-1
-  registers (`acl_top:slack:setup/func/SS`). The trunk built to the clock
-  limit raised the mean clock arrival at SS from 547.1 to 618.5 ps, and a
-  port path carries the grade's derates on all of it; the inputs' hold
-  buffers take the rest (runs/thirteenth-pass.rst).
-- Flat timing: setup -32.5 ps at SS on 18 of the same inputs, hold -4.5 ps
-  at FF on 253 of them, whose port budget in the flat session counts from
-  the mean of both levels' registers, and 2 unconstrained endpoints in shift
-  mode.
+- Flat timing: hold -5.1 ps at FF on 292 endpoints, the pass-through inputs
+  into their stage-1 registers, whose port budget in the flat session counts
+  from the mean of both levels' registers (up to 21.5 ps earlier at FF than
+  the top's own), and 2 unconstrained endpoints in shift mode. Setup (+14.8
+  ps) and SS hold pass.
 - The clock-routing report fails at both levels: 91 wires and 64 vias off
   M5-M6 in the partition, 176 wires and 118 vias off M6-M7 at the top, up
   from 107 and 63 with the new trunk's buffers; the segments were not read
@@ -187,20 +183,23 @@ Every open item stands in signoff/pending with its figure. In short:
   `acl_top:electrical:slew/func/SS`, `acl_top:electrical:slew/func/TT`,
   `acl_top:electrical:slew/func/FF`, `acl_top:electrical:slew/shift/SS`
   and the top's shift-mode items at TT and FF) are no longer misses: on
-  part-route-15 and top-eco-18 no clock-network pin is over 60 ps at SS, TT
+  part-route-15 and top-eco-19 no clock-network pin is over 60 ps at SS, TT
   or FF in either mode (flat timing; partition 55.1 ps and top 55.7 ps worst
   at SS). Sign-off's own slew item does not read these pins, so flat timing
   is the check that does. The margins are 4 to 5 ps at SS.
 - The kit's extraction rules hold one M7 width, so the 0.16 um M7 of the
   clock nets that cross a partition row reads at the thin wire's
   resistance; the width's gain is in no figure here.
-- Thin margins: hold at FF passes by 3.6 ps at the top, and the partition's
-  VDD drop by 0.044% of the supply, at its new BUFx16f beside an SRAM clock
-  pin.
+- Thin margins: hold at FF passes by 3.7 ps at the top, setup at SS by 20.9
+  ps on the pass-through inputs, and the partition's VDD drop by 0.044% of
+  the supply, at its new BUFx16f beside an SRAM clock pin.
+- The deeper trunk raised the top's mean clock arrival by 71.5 ps at SS,
+  and the pass-through inputs pay the grade's derates on all of it. Fewer
+  trunk buffers, where the slew allows, were not tried.
 - The key bus's held segments partly run on M2 to M4, so the ECO splits 191
   of them in its first round. A layer rule for them, or shorter segments,
   is not built yet.
-- A build from empty folders gives another top layout than top-eco-18 (the
+- A build from empty folders gives another top layout than top-eco-19 (the
   global route does not repeat exactly), and it was not run to read its
   figures.
 - The pass-through inputs' port buffers stand in the stage-1 regions, so each
