@@ -819,18 +819,19 @@ Each bit leaves its inverter beside the request register and runs along the chan
 Later repair may resize these repeaters and delay a bit into column 0, where it arrives early, but adds no buffer along the chain.
 Every other chain of buffers longer than 160 um on a path with less than 80 ps of setup slack after placement is rebuilt in the same way, which takes in the final merge from column 0's pair registers, near the middle of the channel, to the result register at the east pins.
 
-The router puts parts of some of these segments on M2 to M4, and nets round a partition's corner run through the west channel and a strip, so slew is repaired again on the routed top, in two rounds of its ECO.
+The router puts parts of some of these segments on M2 to M4, and nets round a partition's corner run through the west channel and a strip, so slew is repaired again on the routed top, in two rounds of its ECO and a last round for the clock nets.
 The first gives every key-bus or long-hop segment whose own wire breaks the slew limit a repeater at its middle.
 The second reads the result at SS and gives every load over 95 ps that lies 30 um or more from its driver a repeater of its own where the longer of the two spans is shortest and a cell can stand, which round a corner is a point in the channel, and gives the other nets a stronger driver.
-A clock-trunk driver is changed only where a pin is over the 100 ps limit itself, since the ECO's router does not hold the trunk layers.
-Each round repairs hold at FF afterwards.
+A clock net is changed only where a pin is over the 60 ps clock limit itself, since the router does not keep a net that it routes again on the trunk layers.
+The last round gives each clock pin over 55 ps at SS a stronger driver or, on a net that crosses a partition row, a BUFx4 receiver, and gives each hold buffer on an input path that misses setup at SS a BUFx4f.
+Each round repairs hold at FF afterwards and holds every clock trunk net that it does not route again, as the detailed route does (see Clock tree), and the flow stops where a round's result has more trunk wire off M6-M7 than its input.
 
 
 Clock tree
 ==========
 
 The top's ``clk`` enters on the north edge, and two root buffers stand in the north strip beside the pin.
-From them two trunks run down to the centre channel on M7 and along it on M6, with a repeater at least every 110 um.
+From them two trunks run down to the centre channel on M7 and along it on M6, with a buffer beside each driver and a repeater at least every 60 um.
 The partition trunk ends at each column's middle, where a buffer beside each of the two partition clock pins takes it.
 The register trunk feeds one driver for each group of the top's registers: the channel beside each column, the north and south strips above and below the column (over an M7 rib), and the west and east strips.
 The tree below each group driver and each clock gate is built by the tree builder.
@@ -843,6 +844,10 @@ A group that is more than 30 ps ahead of the top's latest register is first dela
 Balanced leaf by leaf alone, the strip groups near their taps got a chain of three or four BUFx8 behind every leaf, all standing among the registers, and 34 of them at the east end of the south strip made the top's worst drop on VSS.
 For example, in trial top-trunk-1 five buffers brought the top's registers to a mean of 615 ps at SS, and the partitions' registers came out between 12 ps before and 14 ps after that mean.
 Timing across both levels checks the result at SS and FF.
+
+At the top the trunk nets are routed before every other net, alone, on their global-route guides, and are then held as fixed wires while the rest is routed.
+In one route of the whole design the router moved trunk wire onto M2 to M5 wherever the channel's M6 was crowded beside the power straps, because it keeps no layer range of its own.
+A held trunk net with a wider spacing rule gets a routing blockage of the extra spacing beside its wires on M6 and M7, since the router keeps only the layer's spacing to a fixed wire.
 A clock-routing report lists every trunk segment with its layers and shows that each lies on its assigned pair.
 
 Clock gates

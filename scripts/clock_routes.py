@@ -4,6 +4,9 @@
 #   openroad -python -exit scripts/clock_routes.py -- \
 #     --db build/acl_part/results/6_final.odb --layers M5-M6 \
 #     --db build/acl_top/results/6_final.odb --layers M6-M7 --report build/own_clock/clock_routes.txt
+#
+# With --baseline, once for each --db, it compares a round's result with its
+# input and fails only where the result has more trunk wire off its layers.
 
 import argparse
 import os
@@ -269,6 +272,7 @@ def report_level(level, lines, out):
         f"Clock nets without a routed wire: {counts['unrouted']}",
         f"Clock nets not reached from a clock port: {counts['untraced']}",
     ]
+    counts["off-layer length"] = level.um(off_length)
     for name in untraced:
         lines.append(f"not reached from a clock port: {name}")
     lines.append("")
@@ -287,21 +291,32 @@ def main():
                         help="assigned trunk layers for the --db before it, such as M5-M6")
     parser.add_argument("--pin-access", type=float, default=1.0,
                         help="how far from a pin of the net a lower-layer segment still counts as pin access (um)")
+    parser.add_argument("--baseline", action="append", default=[],
+                        help="database the --db of the same place was made from; only more wire off "
+                             "the layers than it has fails")
     parser.add_argument("--report", default="build/own_clock/clock_routes.txt")
     args = parser.parse_args(arguments)
     if len(args.db) != len(args.layers):
         print("clock_routes: FAIL each --db needs its own --layers")
         sys.exit(1)
+    if args.baseline and len(args.baseline) != len(args.db):
+        print("clock_routes: FAIL each --db needs its own --baseline")
+        sys.exit(1)
 
     lines = []
     out = []
     failures = []
-    for path, layers in zip(args.db, args.layers):
+    baselines = args.baseline or [None] * len(args.db)
+    for path, layers, baseline in zip(args.db, args.layers, baselines):
         try:
             if not os.path.isfile(path):
                 raise CheckFailure(f"{path} does not exist")
             level = Level(path, layers, args.pin_access)
             counts = report_level(level, lines, out)
+            if baseline is not None:
+                if not os.path.isfile(baseline):
+                    raise CheckFailure(f"{baseline} does not exist")
+                before = report_level(Level(baseline, layers, args.pin_access), lines, out)
         except CheckFailure as error:
             failures.append(str(error))
             continue
@@ -311,6 +326,21 @@ def main():
             failures.append(f"{counts['untraced']} clock nets in {path} are not reached from a clock port")
         if counts["unrouted"]:
             failures.append(f"{counts['unrouted']} clock nets in {path} have no routed wire")
+        if baseline is not None:
+            added = [f"{counts[key] - before[key]:.3f} um" if key == "off-layer length" else
+                     f"{counts[key] - before[key]} {name if counts[key] - before[key] > 1 else name[:-1]}"
+                     for key, name in (("off layers", "wires"), ("off-layer length", ""),
+                                       ("off-layer vias", "vias"))
+                     if counts[key] > before[key] + (0.0005 if key == "off-layer length" else 0)]
+            comparison = (f"{path} against {baseline}: {counts['off layers']} wires, "
+                          f"{counts['off-layer length']:.3f} um and {counts['off-layer vias']} vias off "
+                          f"{layers}, against {before['off layers']}, {before['off-layer length']:.3f} um "
+                          f"and {before['off-layer vias']}")
+            out.append(comparison)
+            lines.append(comparison)
+            if added:
+                failures.append(f"{path} adds trunk wire off {layers} to {baseline}: " + ", ".join(added))
+            continue
         off = counts["off layers"] + counts["off-layer vias"]
         if off:
             failures.append(f"{off} segments off their layers in {path} "

@@ -151,6 +151,11 @@ export GRT_CAP_MARGIN          = 20
 # buffers each at FF, more than repair_timing inserts by default (RSZ-0060).
 export GRT_MAX_BUFFER_PERCENT  = 60
 
+# detail stage
+# The clock trunks are routed before the rest and held through its route
+# (top.mk, route_trunks.tcl); this hook lets them go.
+export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_release.tcl
+
 # eco stage
 # top-route-14 left 62 pins of the key bus's held segments over the slew
 # limit at SS, each slowed by its own wire (up to 119.7 ps, about the same at

@@ -358,7 +358,19 @@ proc eco_detailed_route { block route_args } {
   }
   utl::error FLW 963 "The ECO route stopped on pins without access points three times"
 }
+# The clock trunk nets that this round does not route again are held, since
+# the router otherwise moves their wires off the trunk layers wherever it
+# makes room, on nets that the round did not change as well.
+source [file join [file dirname [file normalize [info script]]] trunk_hold.tcl]
+set held_trunks {}
+foreach net [trunk_nets $block] {
+  if { ![dict exists $reroute [$net getName]] } {
+    lappend held_trunks $net
+  }
+}
+hold_trunks $held_trunks
 eco_detailed_route $block $route_args
+release_trunks $block
 if { ![design_is_routed] } {
   utl::error FLW 956 "Nets left unrouted after the ECO route"
 }

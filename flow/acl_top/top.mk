@@ -7,7 +7,7 @@
 #   make top-dpl         resizing and detailed placement, with the timing report
 #   make top-cts         clock tree, balancing and repair
 #   make top-grt         global route with repair
-#   make top-route       detailed route and fill cells
+#   make top-route       detailed route of the clock trunks, then of the rest, and fill cells
 #   make top-eco         two repair rounds on extracted parasitics, touched nets routed again
 #   make top-eco-clock   a last round for the receivers of the crossing clock nets
 #   make top-final       final reports, netlist, DEF
@@ -168,16 +168,33 @@ top-grt: top-cts
 	  --section $(TOP_CONFIG):routing \
 	  -- $(TOP_ORFS) do-5_1_grt
 
+# The clock trunk nets are routed first and alone (route_trunks.tcl), in a
+# session of their own, and held while the flow's detailed route reads that
+# database from a folder of its own; the hook after it lets them go.
+TOP_TRUNKS := $(TOP_RES)/trunks
 top-route: top-grt
 	$(STAGE) top-route --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/grt \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_RES)/5_route.sdc \
-	  --section $(TOP_CONFIG):routing \
-	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  --inputs flow/acl_top/route_trunks.tcl flow/acl_top/trunk_hold.tcl flow/acl_top/route_release.tcl \
+	  --section $(TOP_CONFIG):routing,detail \
+	  -- sh -c "rm -rf $(TOP_TRUNKS) && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/route_trunks.tcl RUN_LOG_NAME_STEM=5_2_route_trunks \
+	      ACL_TRUNK_DIR=$(CURDIR)/$(TOP_TRUNKS) && \
+	    $(TOP_ORFS) do-5_2_route RESULTS_DIR=$(CURDIR)/$(TOP_TRUNKS) && \
+	    cp $(TOP_TRUNKS)/5_2_route.odb $(TOP_RES)/5_2_route.odb && \
+	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Each ECO round's result against its input: the round fails where it leaves
+# more clock trunk wire off the trunk layers than it was given
+TOP_CLOCK_LAYERS := $(shell $(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ACL_CLOCK_LAYERS)
+top_trunk_check = (openroad -python -exit $(CURDIR)/scripts/clock_routes.py -- --db $(1) \
+  --layers $(TOP_CLOCK_LAYERS) --baseline $(2) --report $(TOP_WORK)/reports/clock_routes_$(3).txt \
+  > $(TOP_WORK)/logs/clock_routes_$(3).log 2>&1 || (tail -n 3 $(TOP_WORK)/logs/clock_routes_$(3).log; false))
 
 top-eco: top-route
 	$(STAGE) top-eco --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_WORK)/logs/eco.log \
-	  --inputs flow/acl_top/eco.tcl flow/acl_top/eco_slew.tcl flow/common/grt_pre.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
+	  --inputs flow/acl_top/eco.tcl flow/acl_top/eco_slew.tcl flow/acl_top/trunk_hold.tcl scripts/clock_routes.py flow/common/grt_pre.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_noeco.odb ] || [ $(TOP_STAMPS)/route -nt $(TOP_RES)/5_route_noeco.odb ]; then \
 	    cp $(TOP_RES)/5_route.odb $(TOP_RES)/5_route_noeco.odb; fi && \
@@ -191,7 +208,9 @@ top-eco: top-route
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_left CORNERS=slow \
 	      ECO_SLEW_MODE=left ECO_IN_ODB=5_route.odb ECO_IN_SPEF=eco_after.spef && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
-	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER)"
+	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER) && \
+	    $(call top_trunk_check,$(TOP_RES)/5_route_eco1.odb,$(TOP_RES)/5_route_noeco.odb,eco1) && \
+	    $(call top_trunk_check,$(TOP_RES)/5_route.odb,$(TOP_RES)/5_route_eco1.odb,eco)"
 
 # Last round: the receivers of the clock nets that cross a partition row
 # (eco_receivers.tcl plans, eco.tcl applies and repairs hold, eco_check.tcl
@@ -201,7 +220,8 @@ TOP_ECO_CLOCK := $(TOP_RES)/eco_clock
 top-eco-clock: top-eco
 	$(STAGE) top-eco-clock --stamp $(TOP_STAMPS)/eco_clock --after $(TOP_STAMPS)/eco \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_ECO_CLOCK)/eco_slew_plan.txt \
-	  --inputs flow/acl_top/eco_receivers.tcl flow/acl_top/eco.tcl flow/common/eco_check.tcl \
+	  --inputs flow/acl_top/eco_receivers.tcl flow/acl_top/eco.tcl flow/acl_top/trunk_hold.tcl scripts/clock_routes.py \
+	    flow/common/eco_check.tcl \
 	    flow/common/via_resistance.tcl flow/acl_top/edge_keepouts.tcl $(TOP_SDC) \
 	  --section $(TOP_CONFIG):eco \
 	  -- sh -c "if [ ! -f $(TOP_RES)/5_route_eco.odb ] || [ $(TOP_STAMPS)/eco -nt $(TOP_RES)/5_route_eco.odb ]; then \
@@ -217,6 +237,7 @@ top-eco-clock: top-eco
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=eco_clock_check \
 	      RESULTS_DIR=$(CURDIR)/$(TOP_ECO_CLOCK) \
 	      CORNERS=$$($(MAKE) -s --no-print-directory -f flow/common/config_value.mk CONFIG=$(TOP_CONFIG) NAME=ECO_CHECK_CORNER) && \
+	    $(call top_trunk_check,$(TOP_ECO_CLOCK)/5_route.odb,$(TOP_ECO_CLOCK)/5_route_in.odb,eco_clock) && \
 	    cp $(TOP_ECO_CLOCK)/5_route.odb $(TOP_RES)/5_route.odb"
 
 top-final: top-eco-clock
