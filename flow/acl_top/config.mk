@@ -152,8 +152,9 @@ export GRT_CAP_MARGIN          = 20
 export GRT_MAX_BUFFER_PERCENT  = 60
 
 # detail stage
-# The clock trunks are routed before the rest and held through its route
-# (top.mk, route_trunks.tcl); this hook lets them go.
+# The clock trunks are routed before the rest (top.mk, route_trunks.tcl),
+# and these hooks hold them through its route and let them go.
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW_DIR)/route_hold.tcl
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_release.tcl
 
 # eco stage

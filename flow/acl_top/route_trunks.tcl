@@ -1,13 +1,11 @@
 # Clock trunks first: a detailed route of the trunk nets alone
 #
-# With the whole design in one route, the router moved trunk wire off the
-# trunk layers wherever the channel's M6 was crowded near the power straps
-# (top-route-18: 174 segments, 229 um and 115 vias off M6-M7, 40.6 um of it
-# on the register trunk into column 3). Here the trunk nets are routed on
-# their global-route guides with no other signal net present, and are then
-# held as special wires, so the route of everything else (the flow's own
-# detailed route, reading the database written here) goes round them. The
-# hook after that route lets them go again (route_release.tcl).
+# In one route with the whole design, the router moves trunk wire off the
+# trunk layers wherever the channel's M6 is crowded beside the power straps.
+# Here the trunk nets are routed on their global-route guides with no other
+# signal net present. The flow's own detailed route reads the database
+# written here and holds them while it routes everything else
+# (route_hold.tcl before it, route_release.tcl after).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] trunk_hold.tcl]
@@ -65,7 +63,6 @@ foreach net $benched {
     $guide setIsJumper $jumper
   }
 }
-hold_trunks $trunks
 
 file mkdir $::env(ACL_TRUNK_DIR)
 write_db $::env(ACL_TRUNK_DIR)/5_1_grt.odb

@@ -169,13 +169,14 @@ top-grt: top-cts
 	  -- $(TOP_ORFS) do-5_1_grt
 
 # The clock trunk nets are routed first and alone (route_trunks.tcl), in a
-# session of their own, and held while the flow's detailed route reads that
-# database from a folder of its own; the hook after it lets them go.
+# session of their own, and the flow's detailed route reads that database
+# from a folder of its own and holds them (route_hold.tcl, route_release.tcl).
 TOP_TRUNKS := $(TOP_RES)/trunks
 top-route: top-grt
 	$(STAGE) top-route --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/grt \
 	  --outputs $(TOP_RES)/5_route.odb $(TOP_RES)/5_route.sdc \
-	  --inputs flow/acl_top/route_trunks.tcl flow/acl_top/trunk_hold.tcl flow/acl_top/route_release.tcl \
+	  --inputs flow/acl_top/route_trunks.tcl flow/acl_top/trunk_hold.tcl flow/acl_top/route_hold.tcl \
+	    flow/acl_top/route_release.tcl \
 	  --section $(TOP_CONFIG):routing,detail \
 	  -- sh -c "rm -rf $(TOP_TRUNKS) && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_top/route_trunks.tcl RUN_LOG_NAME_STEM=5_2_route_trunks \

@@ -3,13 +3,11 @@
 # A trunk net is a clock net, traced from a clock port through the tree's
 # buffers, inverters and gates, that drives no register, macro or partition.
 # The detailed router keeps to no layer range of its own, and where the
-# trunk layers are crowded it moves a trunk net's wire onto lower layers. A
-# held net is a special net whose routed shapes stand as special wires: the
-# router routes around them and leaves the net alone. Its own wire stays in
-# the database, detached, since the router destroys the wires of special
-# nets when it writes its result, and comes back when the net is let go.
-# A held net loses its guides, on which the router stops for a special net
-# (DRT-0218) and the global router's loading of the guides crashed.
+# trunk layers are crowded it moves a trunk net's wire onto lower layers.
+# While a net is held, its routed shapes stand as special wires of a holder
+# net: the router routes around them and leaves the net itself alone. Made
+# special themselves, with their pins, the held nets crashed the router as
+# it wrote its result.
 
 proc trunk_through_pin { master_name } {
   if { [regexp {^(BUF|HB|CKINV|INV)} $master_name] } {
@@ -169,19 +167,27 @@ proc trunk_hold_halos { net wire } {
   }
 }
 
-# Every shape of each net's wire becomes a special wire of the net. The
-# shapes keep their drawn size, so the router reads them without an end
-# extension (a shape type other than NONE).
+# Every shape of each net's wire becomes a special wire of one holder net,
+# which has no pins. The shapes keep their drawn size, so the router reads
+# them without an end extension (a shape type other than NONE). The trunk
+# net itself keeps its pins but loses its guides, and its wire is detached
+# and kept, so the router leaves it unrouted and alone.
 proc hold_trunks { nets } {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+  set block [ord::get_db_block]
+  set holder [$block findNet acl_trunk_hold]
+  if { $holder eq "NULL" } {
+    set holder [odb::dbNet_create $block acl_trunk_hold]
+    $holder setSpecial
+  }
   set held 0
   foreach net $nets {
     set wire [$net getWire]
     if { $wire eq "NULL" || [$net isSpecial] } {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set swire [odb::dbSWire_create $holder ROUTED]
     set walker [odb::dbWirePathItr]
     $walker begin $wire
     while { [$walker getNextPath $path] } {
@@ -205,30 +211,22 @@ proc hold_trunks { nets } {
     odb::dbIntProperty_create $net acl_held_wire [$wire getId]
     $wire detach
     $net clearGuides
-    $net setSpecial
     incr held
   }
   utl::info FLW 9180 "$held clock trunk nets held as special wires"
   return $held
 }
 
-# Held nets are the special nets of signal type CLOCK
+# Held nets are those that keep a detached wire
 proc release_trunks { block } {
   set released 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] || [$net getSigType] ne "CLOCK" } {
-      continue
-    }
     set kept [odb::dbIntProperty_find $net acl_held_wire]
     if { $kept eq "NULL" } {
-      utl::error FLW 9181 "Held clock net [$net getName] has no wire of its own"
+      continue
     }
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
     if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+      utl::error FLW 9181 "Held clock net [$net getName] was routed while it was held"
     }
     [odb::dbWire_getWire $block [$kept getValue]] attach $net
     odb::dbProperty_destroy $kept
@@ -240,6 +238,13 @@ proc release_trunks { block } {
       odb::dbProperty_destroy $halos
     }
     incr released
+  }
+  set holder [$block findNet acl_trunk_hold]
+  if { $holder ne "NULL" } {
+    foreach swire [$holder getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    odb::dbNet_destroy $holder
   }
   utl::info FLW 9182 "$released held clock trunk nets let go"
   return $released
