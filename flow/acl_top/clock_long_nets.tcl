@@ -27,6 +27,19 @@ proc ::long_nets::standable { x y } {
   return 1
 }
 
+# A buffer that would stand under an M6 power strap moves below it, since
+# its pins reach no M6 track straight up there
+proc ::long_nets::clear_of_straps { x y height } {
+  set margin [expr { 0.3 * $::long_nets::dbu }]
+  foreach box $::long_nets::straps {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y + $height >= $y0 - $margin && $y <= $y1 + $margin } {
+      set y [expr { $y0 - $margin - $height }]
+    }
+  }
+  return $y
+}
+
 # Points at a fraction of the way along the path through a corner
 proc ::long_nets::point { from corner to distance } {
   lassign $from x0 y0
@@ -49,6 +62,20 @@ proc acl_clock_long_nets { run_um } {
   set step [expr { $run_um * $dbu }]
   set beside [expr { 1.5 * $dbu }]
   set ::long_nets::core [$block getCoreArea]
+  set ::long_nets::dbu $dbu
+  set ::long_nets::straps {}
+  foreach supply [$block getNets] {
+    if { [$supply getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M6" } {
+          lappend ::long_nets::straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
   set ::long_nets::blocks {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -145,6 +172,7 @@ proc acl_clock_long_nets { run_um } {
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $out
       lassign $point x y
+      set y [::long_nets::clear_of_straps $x $y [$master getHeight]]
       $buffer setLocation [expr { int($x) }] [expr { int($y) }]
       $buffer setPlacementStatus PLACED
       set feed $out

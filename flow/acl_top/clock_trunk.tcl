@@ -112,6 +112,15 @@ set columns [lsort -real -unique $columns]
 set ::trunk::columns $columns
 set channel_y [expr { ($north_bottom + $south_top) / 2.0 }]
 set ::trunk::channel_y $channel_y
+
+# The trunks' buffers stand in two rows, the partition trunk's below the
+# channel's middle and the register trunk's above it, clear of the M6 power
+# pair that runs along the middle. Under the pair a buffer's pins reach no
+# M6 track straight up, and the router ran whole trunk nets between such
+# buffers on M2 and M4 instead, even with no other net routed.
+set ::trunk::row_offset 1.62
+set ::trunk::rows [dict create part [expr { $channel_y - $::trunk::row_offset }] \
+  reg [expr { $channel_y + $::trunk::row_offset }]]
 set north_strip_y [expr { ($die_top + [$core yMax] / double($dbu)) / 2.0 - 3.0 }]
 utl::info FLW 9171 "Trunk: pin at x [format %.1f $pin_x], channel at y [format %.2f $channel_y],\
   [llength $columns] columns"
@@ -127,11 +136,11 @@ proc column_of { x } {
   return $best
 }
 
-# A chain of buffers along the channel from one x to another: the first
-# beside the driver, so the net it leaves has no long branch, then one every
-# spine_step at most, the last at to_x and of last_master. Returns the net
-# at the far end.
-proc spine_run { prefix from_net from_x to_x { last_master "" } } {
+# A chain of buffers along a row of the channel from one x to another: the
+# first beside the driver, so the net it leaves has no long branch, then one
+# every spine_step at most, the last at to_x and of last_master. Returns the
+# net at the far end.
+proc spine_run { prefix from_net from_x to_x row_y { last_master "" } } {
   set length [expr { abs($to_x - $from_x) }]
   set steps [expr { int(ceil($length / $::trunk::spine_step)) }]
   set direction [expr { $to_x >= $from_x ? 1.0 : -1.0 }]
@@ -146,7 +155,7 @@ proc spine_run { prefix from_net from_x to_x { last_master "" } } {
     if { $step == $steps && $last_master ne "" } {
       set master $last_master
     }
-    set buffer [new_buffer ${prefix}_[expr { $step + 1 }] $master $x $::trunk::channel_y]
+    set buffer [new_buffer ${prefix}_[expr { $step + 1 }] $master $x $row_y]
     set out [new_net ${prefix}_net_[expr { $step + 1 }]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
@@ -186,14 +195,16 @@ $register_down setNonDefaultRule $::trunk::cross_rule
 # Down to the channel on M7, then west and east along it on M6
 set centre_column [column_of $pin_x]
 foreach {trunk down_net offset} [list part $partition_down -2.0 reg $register_down 2.0] {
-  set centre [new_buffer clktrunk_${trunk}_centre $spine_master [expr { $pin_x + $offset }] $channel_y]
+  set row_y [dict get $::trunk::rows $trunk]
+  set centre [new_buffer clktrunk_${trunk}_centre $spine_master [expr { $pin_x + $offset }] $row_y]
   set centre_net [new_net clktrunk_${trunk}_centre_net]
   [$centre findITerm A] connect $down_net
   [$centre findITerm Y] connect $centre_net
   set taps [dict create]
   for { set column 0 } { $column < [llength $columns] } { incr column } {
     set column_x [expr { [lindex $columns $column] + $offset }]
-    dict set taps $column [spine_run clktrunk_${trunk}_c$column $centre_net [expr { $pin_x + $offset }] $column_x]
+    dict set taps $column [spine_run clktrunk_${trunk}_c$column $centre_net [expr { $pin_x + $offset }] \
+      $column_x $row_y]
   }
   set ${trunk}_taps $taps
 }
@@ -264,10 +275,11 @@ dict for {key members} $groups {
   set tap_x [expr { [lindex $columns $column] + 2.0 }]
   set feed [dict get $reg_taps $column]
   if { $region in {north south} } {
-    set feed [spine_run clktrunk_cross_${region}_$column $feed $tap_x $x $::trunk::cross_master]
+    set feed [spine_run clktrunk_cross_${region}_$column $feed $tap_x $x [dict get $::trunk::rows reg] \
+      $::trunk::cross_master]
     $feed setNonDefaultRule $::trunk::cross_rule
   } elseif { abs($x - $tap_x) + abs($y - $channel_y) > $::trunk::spine_step } {
-    set feed [spine_run clktrunk_run_${region}_$column $feed $tap_x $x]
+    set feed [spine_run clktrunk_run_${region}_$column $feed $tap_x $x [dict get $::trunk::rows reg]]
   }
   set driver [new_buffer $name $group_master $x $y]
   set net [new_net ${name}_net]

@@ -39,22 +39,22 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend benched $net
 }
-utl::info FLW 9184 "[llength $trunks] clock trunk nets routed first, [llength $benched] nets left for later"
+utl::info FLW 9194 "[llength $trunks] clock trunk nets routed first, [llength $benched] nets left for later"
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_trunks_drc.rpt -verbose 1
 foreach net $trunks {
   if { [$net getWire] eq "NULL" } {
-    utl::error FLW 9185 "Clock trunk net [$net getName] has no wire after its route"
+    utl::error FLW 9195 "Clock trunk net [$net getName] has no wire after its route"
   }
 }
 foreach net $benched {
   if { [$net getWire] ne "NULL" } {
-    utl::error FLW 9187 "Net [$net getName] was routed with the clock trunks"
+    utl::error FLW 9197 "Net [$net getName] was routed with the clock trunks"
   }
 }
 
-utl::info FLW 9186 "Clock trunk nets routed; guides given back to the other nets"
+utl::info FLW 9196 "Clock trunk nets routed; guides given back to the other nets"
 foreach net $benched {
   foreach kept [dict get $guides [$net getName]] {
     lassign $kept layer via_layer box congested to_term jumper

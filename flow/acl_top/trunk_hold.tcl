@@ -93,7 +93,7 @@ proc trunk_hold_patches { wire swire } {
     } elseif { $opcode == $::odb::dbWireDecoder_RECT } {
       set index [$decoder getJunctionId]
       if { $previous eq "" } {
-        utl::error FLW 9183 "A patch of [[$wire getNet] getName] has no point before it"
+        utl::error FLW 9193 "A patch of [[$wire getNet] getName] has no point before it"
       }
       lassign $previous x y
       lassign [lmap step {0 1 2 3} { $wire getData [expr { $index + $step }] }] x1 y1 x2 y2
@@ -213,7 +213,7 @@ proc hold_trunks { nets } {
     $net clearGuides
     incr held
   }
-  utl::info FLW 9180 "$held clock trunk nets held as special wires"
+  utl::info FLW 9190 "$held clock trunk nets held as special wires"
   return $held
 }
 
@@ -226,7 +226,7 @@ proc release_trunks { block } {
       continue
     }
     if { [$net getWire] ne "NULL" } {
-      utl::error FLW 9181 "Held clock net [$net getName] was routed while it was held"
+      utl::error FLW 9191 "Held clock net [$net getName] was routed while it was held"
     }
     [odb::dbWire_getWire $block [$kept getValue]] attach $net
     odb::dbProperty_destroy $kept
@@ -246,6 +246,6 @@ proc release_trunks { block } {
     }
     odb::dbNet_destroy $holder
   }
-  utl::info FLW 9182 "$released held clock trunk nets let go"
+  utl::info FLW 9192 "$released held clock trunk nets let go"
   return $released
 }
