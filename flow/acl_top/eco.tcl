@@ -85,14 +85,68 @@ remove_fillers
 # Where ECO_REROUTE_VIOLATIONS is 1, the nets of the route's own last
 # violations are routed again too, with guides of their own from the
 # incremental global route like the repaired nets.
+# Clock trunk nets with a wire shape that touches a box
+proc trunk_nets_in_box { block x1 y1 x2 y2 } {
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [trunk_nets $block] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    set touches 0
+    while { !$touches && [$walker getNextPath $path] } {
+      while { [$walker getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1 } {
+          set touches 1
+          break
+        }
+      }
+    }
+    if { $touches } {
+      lappend found $net
+    }
+  }
+  if { ![llength $found] } {
+    utl::error FLW 974 "No clock trunk net in the box of a violation against the held trunks"
+  }
+  return $found
+}
+
+# A violation against a held clock trunk (see trunk_hold.tcl) names the
+# holder net, acl_trunk_hold, which is gone once the trunks are let go; the
+# trunk nets with a wire in the violation's box are routed again instead.
+source [file join [file dirname [file normalize [info script]]] trunk_hold.tcl]
 set reroute [dict create]
 set marker_nets 0
+set holder_named 0
 set handle [open $::env(REPORTS_DIR)/$eco_in_drc]
 foreach line [split [read $handle] \n] {
-  if { ![env_var_equals ECO_REROUTE_VIOLATIONS 1] || ![regexp {^\s*srcs:} $line] } {
+  if { ![env_var_equals ECO_REROUTE_VIOLATIONS 1] } {
+    continue
+  }
+  if { $holder_named && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x1 y1 x2 y2] } {
+    set holder_named 0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net [trunk_nets_in_box $block [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+                   [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]] {
+      dict set reroute [$net getName] $net
+      incr marker_nets
+    }
+    continue
+  }
+  if { ![regexp {^\s*srcs:} $line] } {
     continue
   }
   foreach source [lrange [split [string trim $line]] 1 end] {
+    if { $source eq "net:acl_trunk_hold" } {
+      set holder_named 1
+      continue
+    }
     if { [string match net:* $source] } {
       set net [$block findNet [string range $source 4 end]]
       if { $net eq "NULL" } {
@@ -361,7 +415,6 @@ proc eco_detailed_route { block route_args } {
 # The clock trunk nets that this round does not route again are held, since
 # the router otherwise moves their wires off the trunk layers wherever it
 # makes room, on nets that the round did not change as well.
-source [file join [file dirname [file normalize [info script]]] trunk_hold.tcl]
 set held_trunks {}
 foreach net [trunk_nets $block] {
   if { ![dict exists $reroute [$net getName]] } {
