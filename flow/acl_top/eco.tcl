@@ -181,6 +181,54 @@ utl::info FLW 964 "Non-default rules taken off $ndr_nets nets before the route"
 # database already.
 source_env_var_if_exists FASTROUTE_TCL
 source [file join [file dirname [file dirname [file normalize [info script]]]] common grt_pre.tcl]
+# The global route leaves routed nets alone, even those given to it by
+# name. A routed net without guides, as a clock trunk net is once it has
+# been held, gets guides from its own wire: the global-route cells of each
+# shape on its layer, and of each via on both of its layers. The router can
+# then route it again along the same path if it is torn up or changed;
+# without guides top-eco-20's first round left two such nets unrouted.
+proc wire_guides { net cell } {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin [$net getWire]
+  set boxes [dict create]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set x1 [expr { ([$shape xMin] / $cell) * $cell }]
+      set y1 [expr { ([$shape yMin] / $cell) * $cell }]
+      set x2 [expr { ([$shape xMax] / $cell + 1) * $cell }]
+      set y2 [expr { ([$shape yMax] / $cell + 1) * $cell }]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set top [$via getTopLayer]
+        dict set boxes [list [$via getBottomLayer] $top $x1 $y1 $x2 $y2] 1
+        dict set boxes [list $top $top $x1 $y1 $x2 $y2] 1
+      } else {
+        set layer [$shape getTechLayer]
+        dict set boxes [list $layer $layer $x1 $y1 $x2 $y2] 1
+      }
+    }
+  }
+  foreach key [dict keys $boxes] {
+    lassign $key layer via_layer x1 y1 x2 y2
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+set guided 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]] } {
+    continue
+  }
+  wire_guides $net $gcell
+  incr guided
+}
+utl::info FLW 975 "$guided routed nets without guides given guides from their wires"
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 
@@ -414,17 +462,34 @@ proc eco_detailed_route { block route_args } {
 }
 # The clock trunk nets that this round does not route again are held, since
 # the router otherwise moves their wires off the trunk layers wherever it
-# makes room, on nets that the round did not change as well.
+# makes room, on nets that the round did not change as well. A trunk net on
+# a cell of a net that is routed again stays free, so that the router can
+# make room at that cell's pins.
+set touched_cells [dict create]
+foreach net [dict values $reroute] {
+  foreach iterm [$net getITerms] {
+    dict set touched_cells [[$iterm getInst] getName] 1
+  }
+}
 set held_trunks {}
 foreach net [trunk_nets $block] {
-  if { ![dict exists $reroute [$net getName]] } {
+  if { [dict exists $reroute [$net getName]] } {
+    continue
+  }
+  set free 0
+  foreach iterm [$net getITerms] {
+    if { [dict exists $touched_cells [[$iterm getInst] getName]] } {
+      set free 1
+    }
+  }
+  if { !$free } {
     lappend held_trunks $net
   }
 }
 hold_trunks $held_trunks
 eco_detailed_route $block $route_args
 release_trunks $block
-if { ![design_is_routed] } {
+if { ![$block designIsRouted 1] } {
   utl::error FLW 956 "Nets left unrouted after the ECO route"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_tag}_antennas.log
