@@ -824,7 +824,9 @@ The first gives every key-bus or long-hop segment whose own wire breaks the slew
 The second reads the result at SS and gives every load over 95 ps that lies 30 um or more from its driver a repeater of its own where the longer of the two spans is shortest and a cell can stand, which round a corner is a point in the channel, and gives the other nets a stronger driver.
 A clock net is changed only where a pin is over the 60 ps clock limit itself, since the router does not keep a net that it routes again on the trunk layers.
 The last round gives each clock pin over 55 ps at SS a stronger driver or, on a net that crosses a partition row, a BUFx4 receiver, and gives each hold buffer on an input path that misses setup at SS a BUFx4f.
-Each round repairs hold at FF afterwards and holds every clock trunk net that it does not route again, as the detailed route does (see Clock tree), and the flow stops where a round's result has more trunk wire off M6-M7 than its input.
+Each round repairs hold at FF afterwards and holds every clock trunk net that it does not route again and that has no cell in common with a net that it does, as the detailed route does (see Clock tree).
+A routed net without guides, as a trunk net is once it has been held, gets guides from its own wire, so that the router can route it again.
+The flow stops where a round's result has more trunk wire off M6-M7 than its input.
 
 
 Clock tree
@@ -832,6 +834,7 @@ Clock tree
 
 The top's ``clk`` enters on the north edge, and two root buffers stand in the north strip beside the pin.
 From them two trunks run down to the centre channel on M7 and along it on M6, with a buffer beside each driver and a repeater at least every 60 um.
+The partition trunk's buffers stand 1.62 um below the channel's middle and the register trunk's 1.62 um above it, because the M6 power pair runs along the middle, and a buffer under it has no M6 track straight above its pins.
 The partition trunk ends at each column's middle, where a buffer beside each of the two partition clock pins takes it.
 The register trunk feeds one driver for each group of the top's registers: the channel beside each column, the north and south strips above and below the column (over an M7 rib), and the west and east strips.
 The tree below each group driver and each clock gate is built by the tree builder.

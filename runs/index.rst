@@ -980,3 +980,63 @@ core's. "Not run" means the run stopped before that stage.
      - 0 (round 25.9 min)
      - 197,263 (die)
      - Thirteenth pass
+   * - top-route-18t
+     - acl_top, commit 29c5c7d: trunk nets routed first and held as special nets, on top-grt-18
+     - detailed route, crashed writing its result
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 (64 passes)
+     - 197,263 (die)
+     - Fourteenth pass
+   * - top-trunks-18
+     - acl_top, commit d0184cb: the trunk route alone on top-grt-18 (stopped after it)
+     - trunk route
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (trunk nets only)
+     - 197,263 (die)
+     - Fourteenth pass
+   * - top-grt-19
+     - acl_top, commit 700e659: trunk buffers clear of the channel's M6 power pair, 12 threads
+     - global route
+     - +16.4 (after repair)
+     - 0
+     - -5.6 (after repair)
+     - 0
+     - not run
+     - 197,263 (die)
+     - Fourteenth pass
+   * - top-route-19
+     - acl_top, commit 700e659: trunk route alone, then the rest with the trunks held
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 (M2 short against a held trunk)
+     - 197,263 (die)
+     - Fourteenth pass
+   * - top-eco-20
+     - acl_top, commit 09ee3e2: the ECO stage on top-route-19 (213 segments split, 158 and 99 hold buffers, 43 repeaters, 9 drivers resized)
+     - second ECO round, stopped by its trunk check (25 wires, 41.9 um, 27 vias added)
+     - not read
+     - not read
+     - +1.0 (the round's own reading, FF)
+     - 0
+     - 0
+     - 197,263 (die)
+     - Fourteenth pass
+   * - part-route-15 (again)
+     - acl_part, part-route-15's databases signed off again on this commit
+     - sign-off (whole run, with --record), PASS
+     - +41.6 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 20,430
+     - Fourteenth pass

@@ -26,15 +26,27 @@ top-eco-19, both laid out from empty build folders with the flow of commit
 4d4d4e4 (`make part-gds`, then `make top-gds TOP_NUM_CORES=12`; the top's
 last ECO round ran a second time after its planner changed), and from
 the sign-off runs and own checks that read them with the pending rows of
-this commit (runs/thirteenth-pass.rst). The records and documents that
-describe them are in the commit that carries this README. The top's global
-route does not repeat exactly at a fixed thread count
+commit 582b047 (runs/thirteenth-pass.rst). The partition's sign-off was run
+again on this commit, with the same result (runs/fourteenth-pass.rst). The
+top's global route does not repeat exactly at a fixed thread count
 (runs/twelfth-pass.rst), so another build from empty folders gives another
 top layout, whose figures were not read.
 
+The flow of this commit does not rebuild top-eco-19. It stands the clock
+trunks' buffers clear of the channel's M6 power pair, routes the trunk
+nets before the rest and holds them through the rest of the route and
+through each ECO round, and checks each ECO round's trunk wiring against
+its input. Its top route (top-route-19) has 95 trunk wires (141.2 um) and
+35 vias off M6-M7, and its first ECO round leaves that unchanged, but its
+second round adds 25 wires (41.9 um) and 27 vias on the two `cfg_clk` tree
+nets that it routes again after resizing their buffer, so the check stops
+`make top-gds` there (runs/fourteenth-pass.rst). The layout handed off is
+therefore still top-eco-19, which the flow of commit 4d4d4e4 builds.
+
 Each level passes the sign-off command, but the design is not signed off:
-the flat timing and clock-routing checks fail (signoff/pending), and the
-layouts did not come from one `make signoff` run.
+the flat timing and clock-routing checks fail (signoff/pending), the
+layouts did not come from one `make signoff` run, and this commit's flow
+stops in the top's ECO stage.
 
 The partition's run gives `SIGNOFF PASS acl_part: 28 passed` (setup
 +41.6 ps, hold +4.5 ps, no router violation, IR drop 0.456%, 53.15 mW at the
@@ -42,24 +54,21 @@ workload).
 
 The top's run gives `SIGNOFF PASS acl_top: 29 passed` (setup +20.9 ps at
 SS, hold +3.7 ps at FF, no pin over the slew limit, IR drop 1.43% VDD and
-1.36% VSS, 454.6 mW at the workload). The clock trunk is built to the 60 ps
-clock limit (runs/thirteenth-pass.rst), which raised the mean clock arrival
-at the port registers from 547.1 to 618.6 ps at SS; a port budget counts
-from that mean with the grade's late and early derates on the two clock
-paths, so the pass-through inputs are the top's tightest paths at both
-corners. The top's ECO stage runs two rounds on the routed database
-(key-bus segments and hold at FF, then a slew plan read at SS), and a last
-round (top-eco-clock) gives the receivers of the clock nets that cross a
+1.36% VSS, 454.6 mW at the workload). The mean clock arrival at the port
+registers is 618.6 ps at SS, and a port budget counts from that mean with
+the grade's late and early derates on the two clock paths, so the
+pass-through inputs are the top's tightest paths at both corners. The
+top's ECO stage runs two rounds on the routed database (key-bus segments
+and hold at FF, then a slew plan read at SS), and a last round
+(top-eco-clock) gives the receivers of the clock nets that cross a
 partition row a BUFx4, a clock net with a pin over 55 ps at SS a BUFx16f
 driver, and each hold buffer on an input path that misses setup at SS a
-BUFx4f, and repairs hold again. Without that last step the same layout
-missed setup by 26.4 ps on 14 pass-through inputs (top-eco-18).
+BUFx4f, and repairs hold again.
 
-Every miss of the own checks stands in signoff/pending, and the clock-slew
-items of the last reading of the previous layout are under Known issues.
-Figures that time SRAM paths rest on the SRAMs' typical-only views (with the
-10% derate), and the top's rest on the partition's views as well, so all
-timing, power and IR figures are estimates.
+Every miss of the own checks stands in signoff/pending. Figures that time
+SRAM paths rest on the SRAMs' typical-only views (with the 10% derate),
+and the top's rest on the partition's views as well, so all timing, power
+and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -174,28 +183,25 @@ Every open item stands in signoff/pending with its figure. In short:
   the top's own), and 2 unconstrained endpoints in shift mode. Setup (+14.8
   ps) and SS hold pass.
 - The clock-routing report fails at both levels: 91 wires and 64 vias off
-  M5-M6 in the partition, 176 wires and 118 vias off M6-M7 at the top, up
-  from 107 and 63 with the new trunk's buffers; the segments were not read
-  one by one.
-- The clock-network slew items read on commit 1a42a40
-  (`acl_part:electrical:slew/func/SS`, `acl_part:electrical:slew/func/TT`,
-  `acl_part:electrical:slew/shift/SS`, `acl_part:electrical:slew/shift/TT`,
-  `acl_top:electrical:slew/func/SS`, `acl_top:electrical:slew/func/TT`,
-  `acl_top:electrical:slew/func/FF`, `acl_top:electrical:slew/shift/SS`
-  and the top's shift-mode items at TT and FF) are no longer misses: on
-  part-route-15 and top-eco-19 no clock-network pin is over 60 ps at SS, TT
-  or FF in either mode (flat timing; partition 55.1 ps and top 55.7 ps worst
-  at SS). Sign-off's own slew item does not read these pins, so flat timing
-  is the check that does. The margins are 4 to 5 ps at SS.
+  M5-M6 in the partition, 176 wires and 118 vias off M6-M7 at the top
+  (top-eco-19). In that build the detailed route left 174 of them, mostly
+  where the trunk buffers stood under the channel's M6 power pair.
+- The flow of this commit stops at the check of the top ECO's second round:
+  the router puts the two `cfg_clk` tree nets that the round routes again
+  (after resizing `clkbuf_2_0__f_cfg_clk_regs` for a pin at 60.5 ps) partly
+  off M6-M7. A trunk net that a round routes again is not held, so nothing
+  keeps it on the trunk layers; in a trial, guides from its old wire cut
+  the added length to 14.3 um but not the count of pieces.
 - The kit's extraction rules hold one M7 width, so the 0.16 um M7 of the
   clock nets that cross a partition row reads at the thin wire's
   resistance; the width's gain is in no figure here.
 - Thin margins: hold at FF passes by 3.7 ps at the top, setup at SS by 20.9
-  ps on the pass-through inputs, and the partition's VDD drop by 0.044% of
-  the supply, at its new BUFx16f beside an SRAM clock pin.
-- The deeper trunk raised the top's mean clock arrival by 71.5 ps at SS,
-  and the pass-through inputs pay the grade's derates on all of it. Fewer
-  trunk buffers, where the slew allows, were not tried.
+  ps on the pass-through inputs, the slowest clock-network pin (55.7 ps at
+  SS) by 4.3 ps, and the partition's VDD drop by 0.044% of the supply, at
+  its new BUFx16f beside an SRAM clock pin.
+- The pass-through inputs pay the grade's derates on the whole of the
+  top's clock arrival (618.6 ps at SS). Fewer trunk buffers, where the slew
+  allows, were not tried.
 - The key bus's held segments partly run on M2 to M4, so the ECO splits 191
   of them in its first round. A layer rule for them, or shorter segments,
   is not built yet.
