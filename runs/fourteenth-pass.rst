@@ -180,7 +180,8 @@ database and no sign-off. The layout handed off stays top-eco-19.
      - -4.5 ps
      - +1.0 ps
 
-The partition's sign-off was run again on this commit (whole run, with
+The partition's sign-off was run again during this pass, on the partition
+flow and sign-off configuration of 582b047 (whole run, with
 ``--record``), with part-route-15 unchanged::
 
    SIGNOFF PASS acl_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -1031,7 +1031,7 @@ core's. "Not run" means the run stopped before that stage.
      - 197,263 (die)
      - Fourteenth pass
    * - part-route-15 (again)
-     - acl_part, part-route-15's databases signed off again on this commit
+     - acl_part, part-route-15's databases signed off again (configuration of 582b047)
      - sign-off (whole run, with --record), PASS
      - +41.6 (sign-off)
      - 0

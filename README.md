@@ -27,7 +27,8 @@ top-eco-19, both laid out from empty build folders with the flow of commit
 last ECO round ran a second time after its planner changed), and from
 the sign-off runs and own checks that read them with the pending rows of
 commit 582b047 (runs/thirteenth-pass.rst). The partition's sign-off was run
-again on this commit, with the same result (runs/fourteenth-pass.rst). The
+again with this pass's flow, whose partition part and sign-off configuration
+are those of 582b047, with the same result (runs/fourteenth-pass.rst). The
 top's global route does not repeat exactly at a fixed thread count
 (runs/twelfth-pass.rst), so another build from empty folders gives another
 top layout, whose figures were not read.
